@@ -30,7 +30,8 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
-export SYNTH_CLOCK_GATES ?= 1
+# gates on enabled register groups are not inferred: behind the RTL's band and unit gates they made a third gating level in series and cost 0.5 ns of clock insertion delay (run r10)
+export SYNTH_CLOCK_GATES ?= 0
 export SYNTH_CLOCK_GATE_MIN_FLOPS ?= 8
 
 # run length and repeatability
@@ -72,6 +73,7 @@ export SCAN_STRIP_HEIGHT = 60.0
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export CTS_BAND_GATE_OFFSET = 20.0
+export CTS_BAND_BUFFER = sg13g2_buf_16
 export HOLD_SLACK_MARGIN = 0.03
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/amble_dlm_shift.sdc
 

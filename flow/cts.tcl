@@ -128,6 +128,201 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# clock mux tap
+# in test mode the register domain runs on clk_core through the clock mux, and the builder gave the mux input a leaf of its own, padded to the full latency of the tree, with the register domain's tree behind the mux on top of it
+# the mux input moves up that chain to the net where the register domain's mean arrival comes out at clk_core's mean arrival, and the buffers left without a load go
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set names {}
+    foreach pin_clock [get_property $pin clocks] {
+      lappend names [get_name $pin_clock]
+    }
+    if {$clock ni $names} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register clock pin on $clock"
+  }
+  return [expr {$sum / $count}]
+}
+# a clock net whose only loads are the builder's dummy loads (cells with an unconnected output) goes with its driving buffer, and so on up the chain
+proc remove_unloaded {net} {
+  set removed 0
+  while {$net ne "NULL"} {
+    set driver ""
+    set dummies {}
+    set live 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[$inst getFirstOutput] eq "NULL" || [[$inst getFirstOutput] getNet] eq "NULL"} {
+        lappend dummies $inst
+      } else {
+        incr live
+      }
+    }
+    if {$live > 0 || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set upstream [[$driver findITerm A] getNet]
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $upstream
+  }
+  return $removed
+}
+
+# band gates on the root net
+# the builder hung the two band gates, which sit at the pin, on a leaf of the clk_core tree that spans the die for the 70 or so ungated registers, 0.5 ns behind the pin
+# they move onto a buffer of their own at the pin, beside the root buffer, and every ungated branch loses about as much delay from its balancing chain, so that the ungated registers stay at the gated ones' arrival
+set root_buffer ""
+foreach iterm [[$block findNet clk_core] getITerms] {
+  if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+if {$root_buffer eq ""} {
+  error "no root buffer on clk_core"
+}
+set root_net [[$root_buffer findITerm X] getNet]
+set band_before 0.0
+foreach gate {u_gate_north.u_cell u_gate_south.u_cell} {
+  set band_before [expr {$band_before + [get_property [get_pins $gate/CLK] arrival_max_rise] / 2.0}]
+}
+# the delay of every balancing buffer, from its input to its loads, before anything moves
+set balancing_delay [dict create]
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+  set latest $input
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne ""} {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+    }
+  }
+  dict set balancing_delay [$inst getName] [expr {$latest - $input}]
+}
+set band_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BAND_BUFFER)] band_root_buffer]
+set band_net [odb::dbNet_create $block band_root_net]
+$band_net setSigType CLOCK
+[$band_buffer findITerm A] connect [$block findNet clk_core]
+[$band_buffer findITerm X] connect $band_net
+$band_buffer setLocation $root_x [expr {$root_y + $offset / 2}]
+$band_buffer setPlacementStatus PLACED
+foreach gate {u_gate_north.u_cell u_gate_south.u_cell} {
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set old [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $band_net
+  remove_unloaded $old
+}
+global_connect
+estimate_parasitics -placement
+set band_after 0.0
+foreach gate {u_gate_north.u_cell u_gate_south.u_cell} {
+  set band_after [expr {$band_after + [get_property [get_pins $gate/CLK] arrival_max_rise] / 2.0}]
+}
+set band_shift [expr {$band_before - $band_after}]
+
+# every ungated branch gives up the band gates' gain from the top of its balancing chain, never above the fanout limit
+proc trim_load {iterm amount} {
+  global balancing_delay trim_short trim_removed
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[string match delaybuf_* $name]} {
+      set delay [dict get $balancing_delay $name]
+      set net [$iterm getNet]
+      set net_loads 0
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr net_loads
+        }
+      }
+      if {$amount >= $delay / 2.0 && $net_loads - 1 + [llength $loads] <= 8} {
+        foreach load $loads {
+          $load disconnect
+          $load connect $net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr trim_removed
+        set amount [expr {$amount - $delay}]
+      }
+    }
+    foreach load $loads {
+      trim_load $load $amount
+    }
+  } elseif {$amount >= 0.05 && $name ni {u_gate_north.u_cell u_gate_south.u_cell} && [$inst getFirstOutput] ne "NULL" \
+            && [[$inst getFirstOutput] getNet] ne "NULL"} {
+    lappend trim_short [list $name $amount]
+  }
+}
+set trim_short {}
+set trim_removed 0
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    trim_load $iterm $band_shift
+  }
+}
+puts [format "cts: band gates on the root net, %.3f ns earlier; %d balancing buffers removed from ungated branches, %d ungated sinks kept more than 0.05 ns of the gain" \
+  $band_shift $trim_removed [llength $trim_short]]
+foreach entry [lrange $trim_short 0 9] {
+  puts [format "cts:   %s %.3f ns" {*}$entry]
+}
+estimate_parasitics -placement
+
+set mux_func [get_pins u_clock_mux.u_cell/A0]
+set mux_test [get_pins u_clock_mux.u_cell/A1]
+set behind_mux [expr {[mean_arrival clk_reg] - [get_property $mux_func arrival_max_rise]}]
+set target [expr {[mean_arrival clk_core] - $behind_mux}]
+set chain {}
+set pin $mux_test
+while {1} {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} break
+  lappend chain [list [get_full_name $net] [get_property $pin arrival_max_rise] [llength [get_pins -of_objects $net]]]
+  set cell [get_cells -of_objects $driver]
+  if {![string match sg13g2_buf_* [get_property $cell ref_name]]} break
+  set pin [get_pins [get_full_name $cell]/A]
+}
+set best ""
+foreach entry $chain {
+  lassign $entry name arrival pins
+  if {$pins > 8} continue
+  if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+    set best $name
+    set best_arrival $arrival
+  }
+}
+set old_net [$block findNet [get_full_name [get_nets -of_objects $mux_test]]]
+set tap [$block findInst u_clock_mux.u_cell]
+[$tap findITerm A1] disconnect
+[$tap findITerm A1] connect [$block findNet $best]
+set removed [remove_unloaded $old_net]
+puts [format "cts: clock mux clk_core input on %s at %.3f ns (target %.3f, register tree behind the mux %.3f ns), %d buffers removed" \
+  $best $best_arrival $target $behind_mux $removed]
+estimate_parasitics -placement
 report_clock_latency -scene slow > $build/reports/4_cts_latency.rpt
 
 # setup, then hold at both corners

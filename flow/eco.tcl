@@ -53,14 +53,16 @@ foreach net [get_nets -hierarchical clknet_* ] {
 puts "eco: $split_count clock nets split for fanout"
 detailed_placement
 
-repair_design -match_cell_footprint
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -match_cell_footprint
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+# the new route runs longer than the old one on some nets, so slew and capacitance keep a margin here
+# buffers are never removed, since the removal took out the port buffers that placement put in
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -match_cell_footprint -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -skip_buffer_removal
 
 # scan links
 # the session cannot change mode, so scan_en is freed in func to give the chain links within clk_core the hold repair that shift needs; links into the register domain are not seen here
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -skip_buffer_removal
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
@@ -77,9 +79,11 @@ puts "eco: $count nets rerouted"
 global_route -end_incremental -congestion_report_file $build/reports/6_1_eco_congestion.rpt
 
 detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $build/reports/6_1_eco_drc.rpt -verbose 1
-if {[check_antennas]} {
+set round 0
+while {[check_antennas] && $round < $::env(ANTENNA_ROUNDS)} {
   repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
   detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $build/reports/6_1_eco_drc.rpt -verbose 1
+  incr round
 }
 check_antennas -report_file $build/reports/6_1_eco_antennas.rpt
 filler_placement $::env(FILL_CELLS)

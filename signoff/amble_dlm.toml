@@ -55,7 +55,7 @@ output_ns = [0.0, 3.6]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the floorplan stage swaps every flop for its scan twin and the placement stage stitches eight chains from scan_in to scan_out, with scan_en on every flop's scan enable and on the test enable of the clock gates that synthesis inferred"
+reason = "the floorplan stage swaps every flop for its scan twin and the placement stage stitches eight chains from scan_in to scan_out, with scan_en on every flop's scan enable"
 
 # register port request, acknowledge and echo
 [[crossing]]
