@@ -74,6 +74,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export CTS_BAND_GATE_OFFSET = 20.0
 export CTS_BAND_BUFFER = sg13g2_buf_16
+export CTS_GATE_CLONE_SPAN = 600.0
+export CTS_GATE_CLONE_MIN = 32
+# insertion delay that the tree stage aims at on placement parasitics, under the specification's 2.7 ns, since extraction and repair move it
+export CTS_INSERTION_TARGET = 2.6
 export HOLD_SLACK_MARGIN = 0.03
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/amble_dlm_shift.sdc
 

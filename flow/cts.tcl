@@ -60,6 +60,87 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock gate clones
+# placement spreads the registers of most units over 600 to 1,400 um, since their logic reaches across the die, and the tree under one gate then needs five or six levels
+# the sinks of such a gate are split at the median of the longer side until each group spans at most CTS_GATE_CLONE_SPAN (half perimeter) or would fall under CTS_GATE_CLONE_MIN sinks; every further group gets a copy of the gate on the same clock, enable and test enable
+proc split_sinks {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= [ord::microns_to_dbu $::env(CTS_GATE_CLONE_SPAN)] \
+      || [llength $iterms] < 2 * $::env(CTS_GATE_CLONE_MIN)} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+set clone_count 0
+set cloned_gates 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] == 0} continue
+  set groups [split_sinks $sinks]
+  if {[llength $groups] < 2} continue
+  incr cloned_gates
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_clone$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clone_count
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "cts: $clone_count clock gate copies for $cloned_gates gates"
+global_connect
+detailed_placement
+
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none
 
@@ -100,7 +181,13 @@ foreach entry $memory_clocks {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
-  foreach net [tree_nets [$block findNet $root_name]] {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getName] eq $root_name || [string first "${root_name}_clone" [$net getName]] == 0} {
+      lappend nets {*}[tree_nets $net]
+    }
+  }
+  foreach net $nets {
     if {[llength [$net getITerms]] > 8} continue
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} continue
@@ -184,65 +271,92 @@ proc remove_unloaded {net} {
 # band gates on the root net
 # the builder hung the two band gates, which sit at the pin, on a leaf of the clk_core tree that spans the die for the 70 or so ungated registers, 0.5 ns behind the pin
 # they move onto a buffer of their own at the pin, beside the root buffer, and every ungated branch loses about as much delay from its balancing chain, so that the ungated registers stay at the gated ones' arrival
-set root_buffer ""
-foreach iterm [[$block findNet clk_core] getITerms] {
-  if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-    set root_buffer [$iterm getInst]
+set port_net [$block findNet clk_core]
+set port_loads {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend port_loads $iterm
   }
 }
-if {$root_buffer eq ""} {
-  error "no root buffer on clk_core"
+set band_gates {}
+foreach inst [$block getInsts] {
+  if {[string match {u_gate_north.u_cell*} [$inst getName]] || [string match {u_gate_south.u_cell*} [$inst getName]]} {
+    lappend band_gates [$inst getName]
+  }
 }
-set root_net [[$root_buffer findITerm X] getNet]
-set band_before 0.0
-foreach gate {u_gate_north.u_cell u_gate_south.u_cell} {
-  set band_before [expr {$band_before + [get_property [get_pins $gate/CLK] arrival_max_rise] / 2.0}]
+# the gain is measured at the clock pins of the gates that the band gates drive
+set unit_gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [$inst getName] ni $band_gates} {
+    lappend unit_gates [get_pins -quiet [$inst getName]/CLK]
+  }
 }
-# the delay of every balancing buffer, from its input to its loads, before anything moves
+proc mean_pin_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set band_before [mean_pin_arrival $unit_gates]
+# the delay of every balancing buffer from its input to its output, before anything moves; its output wire stays when it goes, so that wire is not counted
 set balancing_delay [dict create]
 foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} continue
-  set input [get_property [get_pins [$inst getName]/A] arrival_max_rise]
-  set latest $input
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {$pin ne ""} {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-      }
-    }
-  }
-  dict set balancing_delay [$inst getName] [expr {$latest - $input}]
+  dict set balancing_delay [$inst getName] [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] \
+    - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
 }
 set band_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BAND_BUFFER)] band_root_buffer]
 set band_net [odb::dbNet_create $block band_root_net]
 $band_net setSigType CLOCK
-[$band_buffer findITerm A] connect [$block findNet clk_core]
+[$band_buffer findITerm A] connect $port_net
 [$band_buffer findITerm X] connect $band_net
 $band_buffer setLocation $root_x [expr {$root_y + $offset / 2}]
 $band_buffer setPlacementStatus PLACED
-foreach gate {u_gate_north.u_cell u_gate_south.u_cell} {
-  set clock_pin [[$block findInst $gate] findITerm CLK]
+# each band gate goes back beside the pin, where the plan puts it, and drives its tree through a buffer of its own, since the builder had moved it to the middle of its band at the end of a long wire from the pin
+set index 0
+foreach gate $band_gates {
+  set inst [$block findInst $gate]
+  set clock_pin [$inst findITerm CLK]
   set old [$clock_pin getNet]
   $clock_pin disconnect
   $clock_pin connect $band_net
   remove_unloaded $old
+  set side [expr {[string match u_gate_north* $gate] ? -1 : 1}]
+  set x [expr {$root_x + $side * $offset * (1 + $index / 2)}]
+  set y [expr {$root_y + $offset / 2}]
+  $inst setLocation $x $y
+  set output [[$inst findITerm GCLK] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BAND_BUFFER)] band_gate_buffer_$index]
+  set net [odb::dbNet_create $block band_gate_net_$index]
+  $net setSigType CLOCK
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x [expr {$y + $offset / 2}]
+  $buffer setPlacementStatus PLACED
+  incr index
 }
 global_connect
+detailed_placement
 estimate_parasitics -placement
-set band_after 0.0
-foreach gate {u_gate_north.u_cell u_gate_south.u_cell} {
-  set band_after [expr {$band_after + [get_property [get_pins $gate/CLK] arrival_max_rise] / 2.0}]
-}
-set band_shift [expr {$band_before - $band_after}]
+set band_shift [expr {$band_before - [mean_pin_arrival $unit_gates]}]
 
-# every ungated branch gives up the band gates' gain from the top of its balancing chain, never above the fanout limit
+# every ungated branch gives up the band gates' gain from the top of its balancing chain, never above the fanout limit and never onto the port's own net, whose driver is outside the block
 proc trim_load {iterm amount} {
   global balancing_delay trim_short trim_removed
   set inst [$iterm getInst]
   set name [$inst getName]
   if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} {
+      return
+    }
     set loads {}
     foreach load [$output getITerms] {
       if {[$load isInputSignal]} {
@@ -258,7 +372,7 @@ proc trim_load {iterm amount} {
           incr net_loads
         }
       }
-      if {$amount >= $delay / 2.0 && $net_loads - 1 + [llength $loads] <= 8} {
+      if {$amount >= $delay / 2.0 && $net_loads - 1 + [llength $loads] <= 8 && $net ne $::port_net} {
         foreach load $loads {
           $load disconnect
           $load connect $net
@@ -272,19 +386,17 @@ proc trim_load {iterm amount} {
     foreach load $loads {
       trim_load $load $amount
     }
-  } elseif {$amount >= 0.05 && $name ni {u_gate_north.u_cell u_gate_south.u_cell} && [$inst getFirstOutput] ne "NULL" \
+  } elseif {$amount >= 0.05 && $name ni $::band_gates && [$inst getFirstOutput] ne "NULL" \
             && [[$inst getFirstOutput] getNet] ne "NULL"} {
     lappend trim_short [list $name $amount]
   }
 }
 set trim_short {}
 set trim_removed 0
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    trim_load $iterm $band_shift
-  }
+foreach iterm $port_loads {
+  trim_load $iterm $band_shift
 }
-puts [format "cts: band gates on the root net, %.3f ns earlier; %d balancing buffers removed from ungated branches, %d ungated sinks kept more than 0.05 ns of the gain" \
+puts [format "cts: band gates at the pin on a buffer of their own, the gates behind them %.3f ns earlier; %d balancing buffers removed from ungated branches, %d ungated sinks kept more than 0.05 ns of the gain" \
   $band_shift $trim_removed [llength $trim_short]]
 foreach entry [lrange $trim_short 0 9] {
   puts [format "cts:   %s %.3f ns" {*}$entry]
@@ -322,6 +434,73 @@ set tap [$block findInst u_clock_mux.u_cell]
 set removed [remove_unloaded $old_net]
 puts [format "cts: clock mux clk_core input on %s at %.3f ns (target %.3f, register tree behind the mux %.3f ns), %d buffers removed" \
   $best $best_arrival $target $behind_mux $removed]
+estimate_parasitics -placement
+
+# insertion cap
+# the balancer pads every gate's tree to the latest mean arrival of any tree, so a padded tree whose own sinks spread widely ends past the cap
+# such a gate gives up balancing buffers from the chain that feeds it alone, nearest first, until its latest sink, memory clock pins included, is at CTS_INSERTION_TARGET (slow corner, with the SDC's derates)
+proc latest_sink {net} {
+  set latest 0.0
+  set todo [list $net]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm X] getNet]
+        if {$next ne "NULL"} {
+          lappend todo $next
+        }
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+set cap_removed 0
+set cap_gates 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]] || [$gate getName] in $band_gates} continue
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set excess [expr {[latest_sink $output] - $::env(CTS_INSERTION_TARGET)}]
+  if {$excess <= 0.0} continue
+  incr cap_gates
+  while {$excess > 0.0} {
+    set input [[$gate findITerm CLK] getNet]
+    set driver ""
+    set live 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getInst] getFirstOutput] ne "NULL" && [[[$iterm getInst] getFirstOutput] getNet] ne "NULL"} {
+        incr live
+      }
+    }
+    if {$live != 1 || $driver eq "" || ![string match delaybuf_* [$driver getName]]} break
+    set delay [dict get $balancing_delay [$driver getName]]
+    set upstream [[$driver findITerm A] getNet]
+    foreach iterm [$input getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $upstream
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $input
+    set excess [expr {$excess - $delay}]
+    incr cap_removed
+  }
+}
+puts "cts: $cap_removed balancing buffers removed above $cap_gates gates whose latest sink was past $::env(CTS_INSERTION_TARGET) ns"
 estimate_parasitics -placement
 report_clock_latency -scene slow > $build/reports/4_cts_latency.rpt
 
