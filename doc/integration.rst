@@ -41,7 +41,9 @@ Clocks and resets
 ``clk_core`` enters at the middle of the south edge. Its insertion delay
 inside the block is at most 2.7 ns at the slow corner, SRAM clock pins
 included, so that the chip can balance the block with the tuner and the
-equalizer control block. ``clk_reg`` is asynchronous to ``clk_core``. Both
+equalizer control block. In test mode the register domain runs on
+``clk_core`` through the clock mux, whose ``clk_core`` input taps the tree
+where the register domain's registers land at ``clk_core``'s mean arrival. ``clk_reg`` is asynchronous to ``clk_core``. Both
 resets may be asserted at any time and must be held low for at least 400 ns.
 
 Port timing

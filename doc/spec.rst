@@ -509,6 +509,11 @@ Multiplier operands are held in enabled registers so that an idle multiplier
 sees no toggles. Gate enables are registered one cycle ahead so that they
 meet the early clock at the gates.
 
+The layout keeps this structure but may copy a gate: a gate whose registers
+spread over more than 600 um (half perimeter) becomes one copy for each group
+of nearby registers, on the same clock, enable and test enable. The band
+gates stay beside the clock pin, each driving its band through a buffer.
+
 The targets are idle standard-cell power at most 15% and half-rate power at
 most 60% of full-load power, and at least 85% of flops behind clock gates.
 

@@ -108,3 +108,21 @@ parasitics, later ones on extracted parasitics.
      -
      -
      -
+   * - :doc:`r11_own_checks`
+     - af2597b
+     - own checks on bad inputs
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`r12_clock_tree`
+     - 90bd044
+     - clock tree, insertion 2.742 ns
+     - -0.030
+     - -0.030
+     - +0.027
+     -
+     -
+     -
