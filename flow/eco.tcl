@@ -39,30 +39,75 @@ foreach gate [get_cells -filter "ref_name =~ sg13g2_slgcp_*"] {
 puts "eco: buffers behind $gate_count clock gates"
 
 # clock buffers over the fanout limit
-# the builder keeps leaves to 8 loads but not the roots of small trees, so the loads past the seventh move to a second buffer beside the first
+# some roots of small trees drive up to 32 loads, so the loads of such a net go in groups of at most eight, ordered by place, each group behind a buffer at its centre
+proc pin_location {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  return [$inst getLocation]
+}
 set split_count 0
-foreach net [get_nets -hierarchical clknet_* ] {
+foreach net [get_nets -hierarchical *] {
+  if {[[[ord::get_db_block] findNet [get_full_name $net]] getSigType] ne "CLOCK"} continue
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   if {[llength $loads] <= 8} continue
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  set location [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
-  insert_buffer -load_pins [lrange $loads 7 end] -buffer_cell $clock_buffer \
-    -buffer_name eco_split_buffer -net_name eco_split_net -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+  set keyed {}
+  foreach load $loads {
+    lassign [pin_location $load] x y
+    lappend keyed [list [expr {$x + $y}] $load]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend ordered [lindex $entry 1]
+  }
+  for {set first 0} {$first < [llength $ordered]} {incr first 8} {
+    set group [lrange $ordered $first [expr {$first + 7}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign [pin_location $load] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    insert_buffer -load_pins $group -buffer_cell $clock_buffer -buffer_name eco_split_buffer -net_name eco_split_net \
+      -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+  }
   incr split_count
 }
 puts "eco: $split_count clock nets split for fanout"
+
+# port buffers
+# every port but the two clocks meets one buffer; timing repair may have taken out the one that placement put in
+set port_count 0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {clk_core clk_reg}} continue
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} continue
+  set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]
+  if {[llength $cells] == 1 && [string match sg13g2_buf_* [get_property $cells ref_name]]} continue
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  insert_buffer -net $net -buffer_cell sg13g2_buf_2 -buffer_name eco_port_buffer -net_name eco_port_net \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  incr port_count
+}
+puts "eco: $port_count port buffers"
 detailed_placement
 
-# the new route runs longer than the old one on some nets, so slew and capacitance keep a margin here
+# the new route runs longer than the old one on some nets, so slew, capacitance and setup keep a margin here (the first full reroute gave back 0.64 ns that the repair had won on the old wires)
 # buffers are never removed, since the removal took out the port buffers that placement put in
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -match_cell_footprint -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -skip_buffer_removal
 
 # scan links
-# the session cannot change mode, so scan_en is freed in func to give the chain links within clk_core the hold repair that shift needs; links into the register domain are not seen here
+# scan_en is freed and test_mode set, with the clock mux's clk_core input timed, so that the register domain runs on clk_core as in shift and the chain links into and out of it get the hold repair that shift needs; hold does not depend on the period
+set clock_mux [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*" *clock_mux*]
 unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+unset_disable_timing -from A1 -to X $clock_mux
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -skip_buffer_removal
+set_disable_timing -from A1 -to X $clock_mux
+set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
@@ -90,11 +135,12 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# the database is written before extraction, which drops the router's minimum-area patches from the wires
+write_db $build/6_1_eco.odb
+
 write_corner_spefs $folder
 read_corner_spefs $folder
 foreach corner {slow fast} {
   puts [format "eco: %s setup %.3f ns (total %.3f), hold %.3f ns after" $corner [sta::worst_slack -corner $corner -max] \
     [sta::total_negative_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
 }
-
-write_db $build/6_1_eco.odb
