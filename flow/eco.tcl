@@ -40,34 +40,29 @@ puts "eco: buffers behind $gate_count clock gates"
 
 # clock buffers over the fanout limit
 # some roots of small trees drive up to 32 loads, so the loads of such a net go in groups of at most eight, ordered by place, each group behind a buffer at its centre
-proc pin_location {pin} {
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-  return [$inst getLocation]
-}
 set split_count 0
-foreach net [get_nets -hierarchical *] {
-  if {[[[ord::get_db_block] findNet [get_full_name $net]] getSigType] ne "CLOCK"} continue
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {[llength $loads] <= 8} continue
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
   set keyed {}
-  foreach load $loads {
-    lassign [pin_location $load] x y
-    lappend keyed [list [expr {$x + $y}] $load]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend keyed [list [expr {$x + $y}] $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
   }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 $keyed] {
-    lappend ordered [lindex $entry 1]
-  }
+  if {[llength $keyed] <= 8} continue
+  set ordered [lsort -integer -index 0 $keyed]
   for {set first 0} {$first < [llength $ordered]} {incr first 8} {
     set group [lrange $ordered $first [expr {$first + 7}]]
     set sum_x 0
     set sum_y 0
-    foreach load $group {
-      lassign [pin_location $load] x y
+    set pins {}
+    foreach entry $group {
+      lassign $entry key x y pin
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
+      lappend pins $pin
     }
-    insert_buffer -load_pins $group -buffer_cell $clock_buffer -buffer_name eco_split_buffer -net_name eco_split_net \
+    insert_buffer -load_pins $pins -buffer_cell $clock_buffer -buffer_name eco_split_buffer -net_name eco_split_net \
       -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
   }
   incr split_count
@@ -75,22 +70,8 @@ foreach net [get_nets -hierarchical *] {
 puts "eco: $split_count clock nets split for fanout"
 
 # port buffers
-# every port but the two clocks meets one buffer; timing repair may have taken out the one that placement put in
-set port_count 0
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name in {clk_core clk_reg}} continue
-  set net [get_nets -quiet -of_objects $port]
-  if {$net eq ""} continue
-  set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]
-  if {[llength $cells] == 1 && [string match sg13g2_buf_* [get_property $cells ref_name]]} continue
-  set bterm [[ord::get_db_block] findBTerm $name]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  insert_buffer -net $net -buffer_cell sg13g2_buf_2 -buffer_name eco_port_buffer -net_name eco_port_net \
-    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-  incr port_count
-}
-puts "eco: $port_count port buffers"
+# timing repair after placement took out most of the port buffers that placement put in, so every port gets one again
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 detailed_placement
 
 # the new route runs longer than the old one on some nets, so slew, capacitance and setup keep a margin here (the first full reroute gave back 0.64 ns that the repair had won on the old wires)
