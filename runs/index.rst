@@ -126,3 +126,12 @@ parasitics, later ones on extracted parasitics.
      -
      -
      -
+   * - :doc:`r13_signoff_clean`
+     - 90bd044
+     - make signoff from a clean checkout, GDS and sign-off
+     - -0.640
+     - -6.99
+     - -0.111 (shift)
+     - 0
+     - 76,250 (minimum area)
+     - 1,110,852

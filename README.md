@@ -7,84 +7,96 @@ polyphase filter bank, integrates bin power over a dwell, sums bins into up
 to 64 firmware-defined windows, converts them to log2 levels, fits level and
 slope over the pilot windows and drives a 10-bit gain code and an 8-bit tilt
 code to the equalizer through a proportional-integral loop. It holds about
-52,000 logic cells, 7,038 scan flops and eight SRAM macros.
+58,000 logic cells, 7,038 scan flops and eight SRAM macros.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed design of run r06: the four macro rows of the
+The picture is the final layout of run r13: the four macro rows of the
 floorplan (coefficients and delay lines in the north, transform banks,
 accumulators and histograms in the south) with the two logic bands between
 them. `runs/placed.png` shows the placed design of r02.
 
-The design is **not signed off**. The first whole run of `signoff` (r08, on
-the routed design of r06) passed 26 checks and failed slack, clocks,
-electrical and record. The ECO of r07 improved timing, and the sign-off of
-its database (r09) adds port-buffer and antenna misses. The clock insertion
-delay also misses its target. Every miss stands in `signoff/pending` with
+The design is **not signed off**. The last whole run of `make signoff`
+(r13) ran every stage from synthesis to GDS and `signoff run` in both modes;
+it passed 23 checks and failed slack, clocks, drc, routing, antenna and
+record, with electrical open. Every miss stands in `signoff/pending` with
 its figure.
 
 ## Targets
 
+Figures are from r13 (`make signoff` from a clean checkout of 90bd044)
+unless a row names another run.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| frame throughput (`bench_frame_cycles`) | at most 1,536 cycles | 1,536 | bench `workload`, r08 |
-| dropped frames | 0 | 0 of 96 | bench `workload`, r08 |
-| leveling latency | at most 2,400 cycles | 1,738 | bench `workload`, r08 |
-| cells (planned 30,000) | sign-off size at most 90,000 | 52,208 without buffers and ties, width 12 | r01, r08 |
-| starting utilization | 54% | 53.99% at floorplan, 61.02% routed | r02, r08 |
-| outline | 3:2 rectangle | 2060.08 x 1373.39 um | r02 |
-| setup, slow corner, OCV, 3% uncertainty | 0 ns | placed +0.049; routed -2.396; after the ECO -0.543 on 5 endpoints | r02, r08, r09 |
-| hold, func | 0 ns | routed -0.452 slow, -0.144 fast; after the ECO -0.134 slow, -0.072 fast | r08, r09 |
-| clock insertion delay, slow | at most 2.7 ns | 4.16 routed; 3.49 after the ECO | r08, r09, r10 |
-| static IR drop per rail | at most 3% | 0.10% (VSS), 0.05% (VDD) | r08 |
-| DRC, LVS, routing | no violation | 0 (DRC on r06, LVS and routing also on the ECO database) | r08, r09 |
-| antennas | no violation | 0 routed; 2 nets after the ECO | r08, r09 |
-| flops behind clock gates | at least 85% | 98.7% (6,949 of 7,038) | r08 |
-| idle standard-cell power | at most 15% of full load | 3.8% (0.587 of 15.30 mW) | synthesized netlist, typical corner |
-| half-rate standard-cell power | at most 60% of full load | 55.0% (8.42 of 15.30 mW) | synthesized netlist, typical corner |
-| scan | eight balanced chains | 8 chains of 879 to 880 flops, flush passes | r02 |
-| TopMetal2 | nothing drawn, TM2.bR | no TopMetal2 shape | r08 |
-| four-state reset | no unknown control output | passes | r08 |
+| frame throughput (`bench_frame_cycles`) | at most 1,536 cycles | 1,536 | bench `workload`, r13 |
+| dropped frames | 0 | 0 | bench `workload`, r13 |
+| leveling latency | at most 2,400 cycles | 1,738 | bench `workload`, r13 |
+| cells (planned 30,000) | sign-off size at most 90,000 | 58,118 logic cells; 74,697 placed with tree, repair and scan | r13 |
+| starting utilization | 54% | 54.00% at the floorplan, 60.11% final | r13 |
+| outline | 3:2 rectangle | 2092.25 x 1394.83 um die | r13 |
+| setup, slow corner, OCV, 3% uncertainty | 0 ns | -0.640 ns on 45 endpoints (TNS -6.99 ns) after the ECO | r13 |
+| hold | 0 ns | func -0.014 ns fast (1 endpoint); shift -0.111 ns slow (1 endpoint) | r13 |
+| clock insertion delay, slow corner, SRAM pins included | at most 2.7 ns | 2.698 ns | r12, r13 |
+| static IR drop per rail | at most 3% | 0.05% | r13 |
+| DRC, LVS, routing | no violation | LVS passes; DRC and routing fail on minimum-area shapes that the ECO's extraction dropped (fixed in 26c510e, not yet run) | r13 |
+| antennas | no violation | 0 | r13 |
+| flops behind clock gates | at least 85% | 98.7% | r13 |
+| idle standard-cell power | at most 15% of full load | 8.1% (2.303 of 28.569 mW) | final netlist and SPEF, typical corner, r13 |
+| half-rate standard-cell power | at most 60% of full load | 62.0% (17.702 of 28.569 mW), **miss** | final netlist and SPEF, typical corner, r13 |
+| scan | eight balanced chains | 8 chains, 7,038 flops, flush passes on the final netlist | r13 |
+| TopMetal2 | nothing drawn, TM2.bR | no TopMetal2 shape | r13 |
+| four-state reset | no unknown control output | passes | r13 |
+| line and branch coverage | at least 90% | 97.3% of lines, 96.0% of branches (in CI) | r13 |
 
 Power figures use the kit's typical-corner Liberty for cells and SRAMs and
-the bench's activity over a window of each case (`scripts/power/README.rst`).
-The SRAM part rests on the macros' behavioural models and is an estimate; the
-ratios count standard cells only. The idle and half-rate ratios were not yet
-measured on the final netlist with its parasitics. Sign-off's own power run
-on the routed design gave 26.13 mW for the workload at the typical corner.
+the bench's activity over a window of each case (`scripts/power/README.rst`),
+on the final netlist with its extracted parasitics. The SRAM part rests on
+the macros' behavioural models and is an estimate; the ratios count standard
+cells only. Sign-off's own power run gave 27.93 mW for the workload.
+
+The SDC sets no slew limit on clock paths, so the project has no clock-slew
+script of its own; sign-off's clocks check judges clock slew (150 ps at the
+typical corner).
 
 ## Status
+
+The design is **not signed off**: `signoff run` ends in SIGNOFF FAIL.
 
 Closed:
 - Specification, interface, integration notes and design review in `doc/`.
 - Bit-exact reference model (`model/`) and generated test cases
   (`tests/cases/`).
 - Full RTL in `rtl/` and the self-checking testbench in `tb/`: all twelve
-  runs pass on the RTL and on the synthesized and final netlists, with
-  coverage (97% of lines) and both mutant bars met.
-- Equivalence, RTL match, structure, crossings, placement, routing,
-  antennas, grid, IR drop, DRC and LVS pass in the first whole sign-off run.
+  runs pass on the RTL and on the synthesized and final netlists;
+  coverage and both mutant bars are met and run in CI.
+- The whole flow, from synthesis through scan, clock tree, routing, ECO and
+  GDS to the hand-off views, runs from `make signoff` on a clean checkout,
+  with the sign-off command in both modes at three corners and the
+  project's own scripts (r13).
+- Clock insertion delay (2.698 ns against 2.7), the shift-mode port skew
+  and removal of the register port, equivalence, RTL match, gate
+  simulation, LVS, IR drop, crossings and antennas pass in r13.
 
 Open, each with its figure in `signoff/pending` and its cause in `runs/`:
-- Setup and hold after routing (r07 to r09): the ECO brought setup from
-  -2.396 to -0.543 ns and hold from -0.452 to -0.134 ns. Its repair also
-  removed the port buffers and left two antenna violations, so another ECO
-  round is needed. The second sign-off run, on the ECO database, had not
-  finished its DRC, IR, gate-simulation and mutant checks when this
-  revision was written.
-- Clock insertion delay (r03, r10): four gating levels in series under a
-  fanout limit of 8 set the depth, and the tree builder pads every branch
-  to the deepest. Switching off the gates that synthesis infers took 0.5 ns
-  off in a trial with both power ratios still met.
-- Electrical: clock-gate enable nets and ``u_dly2`` read data over their
-  slew and capacitance limits, five clock buffers with fanout 16, and the
-  ports, which meet their flops with no buffer between.
-- Clock-pin slew at typical on one tilt-fit gate, and the port skew of the
-  register-port flops in shift mode.
-- RTL freeze has not been declared, because the clock-tree fix may change
-  the gating structure.
-- Hand-off views (LEF, Liberty, netlist, SPEF, SDC) have Makefile targets
-  but were not yet written from a signed-off database.
+- Setup after the ECO's full reroute (-0.640 ns), mostly on the register
+  bank's read multiplexer under its 7.27 ns crossing budget, and two
+  single-endpoint hold misses (r13).
+- DRC and routing: minimum-area shapes lost by the ECO's extraction order;
+  the fix (26c510e) has not been through a sign-off run yet.
+- Electrical: clock nets over the fanout limit after the ECO's split, port
+  buffers, one SRAM address slew and two capacitance pins (r13); the ECO
+  of 26c510e addresses them, not yet signed off.
+- Half-rate power at 62.0% of full load against 60%: the clock tree takes
+  half of the half-rate power (r13).
+- Clock pin slew at typical on two gate-enable flops beside the pin.
+
+## RTL freeze
+
+RTL freeze starts from commit 91c82d3. Every run from r12 on uses that RTL;
+the clock-tree work changed only the flow. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit and in `runs/`.
 
 ## Building and testing
 
@@ -101,8 +113,9 @@ Other targets, one for each stage: `make synth`, `make floorplan`, `make
 place`, `make cts`, `make global-route`, `make route`, `make eco`, `make
 final`, `make gds` and `make views` (LEF, Liberty at the slow and fast
 corners, netlist, SPEF and SDC). `make signoff` rebuilds every stage from a
-clean checkout to GDS and runs the sign-off command and the project's own
-scripts. Each stage saves a database under `build/flow` and is redone only
+clean checkout to GDS and runs `signoff run --record` (which writes
+`runs/signoff.csv`) and the project's own scripts; on 8 threads it takes
+about 2.5 hours (r13). Each stage saves a database under `build/flow` and is redone only
 when the content of its inputs changes.
 
 Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) for synthesis, OpenROAD, Yosys
