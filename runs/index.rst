@@ -135,3 +135,12 @@ parasitics, later ones on extracted parasitics.
      - 0
      - 76,250 (minimum area)
      - 1,110,852
+   * - :doc:`r14_signoff_eco`
+     - 70a371a
+     - ECO redone, GDS and sign-off
+     - -0.618
+     - -5.99
+     - -0.006
+     - 0
+     - 0
+     - 1,115,016

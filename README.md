@@ -11,43 +11,43 @@ code to the equalizer through a proportional-integral loop. It holds about
 
 ![routed layout](runs/layout.png)
 
-The picture is the final layout of run r13: the four macro rows of the
+The picture is the final layout of run r14: the four macro rows of the
 floorplan (coefficients and delay lines in the north, transform banks,
 accumulators and histograms in the south) with the two logic bands between
 them. `runs/placed.png` shows the placed design of r02.
 
-The design is **not signed off**. The last whole run of `make signoff`
-(r13) ran every stage from synthesis to GDS and `signoff run` in both modes;
-it passed 23 checks and failed slack, clocks, drc, routing, antenna and
-record, with electrical open. Every miss stands in `signoff/pending` with
-its figure.
+The design is **not signed off**. `make signoff` ran every stage from
+synthesis to GDS and `signoff run` in both modes from a clean checkout
+(r13), and again after the ECO fixes (r14), where 25 checks pass, DRC, LVS
+and routing among them, and slack, clocks and electrical fail on the items
+that stand in `signoff/pending` with their figures.
 
 ## Targets
 
-Figures are from r13 (`make signoff` from a clean checkout of 90bd044)
-unless a row names another run.
+Figures are from r14 (`make signoff` at 70a371a, after r13 ran it from a
+clean checkout of 90bd044) unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| frame throughput (`bench_frame_cycles`) | at most 1,536 cycles | 1,536 | bench `workload`, r13 |
-| dropped frames | 0 | 0 | bench `workload`, r13 |
-| leveling latency | at most 2,400 cycles | 1,738 | bench `workload`, r13 |
-| cells (planned 30,000) | sign-off size at most 90,000 | 58,118 logic cells; 74,697 placed with tree, repair and scan | r13 |
-| starting utilization | 54% | 54.00% at the floorplan, 60.11% final | r13 |
-| outline | 3:2 rectangle | 2092.25 x 1394.83 um die | r13 |
-| setup, slow corner, OCV, 3% uncertainty | 0 ns | -0.640 ns on 45 endpoints (TNS -6.99 ns) after the ECO | r13 |
-| hold | 0 ns | func -0.014 ns fast (1 endpoint); shift -0.111 ns slow (1 endpoint) | r13 |
-| clock insertion delay, slow corner, SRAM pins included | at most 2.7 ns | 2.698 ns | r12, r13 |
-| static IR drop per rail | at most 3% | 0.05% | r13 |
-| DRC, LVS, routing | no violation | LVS passes; DRC and routing fail on minimum-area shapes that the ECO's extraction dropped (fixed in 26c510e, not yet run) | r13 |
-| antennas | no violation | 0 | r13 |
-| flops behind clock gates | at least 85% | 98.7% | r13 |
+| frame throughput (`bench_frame_cycles`) | at most 1,536 cycles | 1,536 | bench `workload`, r14 |
+| dropped frames | 0 | 0 | bench `workload`, r14 |
+| leveling latency | at most 2,400 cycles | 1,738 | bench `workload`, r14 |
+| cells (planned 30,000) | sign-off size at most 90,000 | 58,118 logic cells; 74,899 placed with tree, repair and scan | r14 |
+| starting utilization | 54% | 54.00% at the floorplan, 60.25% final | r14 |
+| outline | 3:2 rectangle | 2092.25 x 1394.83 um die | r14 |
+| setup, slow corner, OCV, 3% uncertainty | 0 ns | -0.618 ns on 20 endpoints (TNS -5.99 ns), all on the register bank's read multiplexer | r14 |
+| hold | 0 ns | -0.006 ns fast on 2 endpoints (one sample input), func and shift | r14 |
+| clock insertion delay, slow corner, SRAM pins included | at most 2.7 ns | 2.626 ns (2.698 in r13) | r12, r13, r14 |
+| static IR drop per rail | at most 3% | 0.05% | r14 |
+| DRC, LVS, routing | no violation | 0 (r13 had 76,250 minimum-area shapes, lost by the ECO's extraction order) | r14 |
+| antennas | no violation | 0 | r14 |
+| flops behind clock gates | at least 85% | 98.7% | r14 |
 | idle standard-cell power | at most 15% of full load | 8.1% (2.303 of 28.569 mW) | final netlist and SPEF, typical corner, r13 |
 | half-rate standard-cell power | at most 60% of full load | 62.0% (17.702 of 28.569 mW), **miss** | final netlist and SPEF, typical corner, r13 |
-| scan | eight balanced chains | 8 chains, 7,038 flops, flush passes on the final netlist | r13 |
+| scan | eight balanced chains | 8 chains, 7,038 flops, flush passes on the final netlist | r14 |
 | TopMetal2 | nothing drawn, TM2.bR | no TopMetal2 shape | r13 |
-| four-state reset | no unknown control output | passes | r13 |
-| line and branch coverage | at least 90% | 97.3% of lines, 96.0% of branches (in CI) | r13 |
+| four-state reset | no unknown control output | passes | r14 |
+| line and branch coverage | at least 90% | 97.3% of lines, 96.0% of branches (in CI) | r14 |
 
 Power figures use the kit's typical-corner Liberty for cells and SRAMs and
 the bench's activity over a window of each case (`scripts/power/README.rst`),
@@ -74,22 +74,21 @@ Closed:
   GDS to the hand-off views, runs from `make signoff` on a clean checkout,
   with the sign-off command in both modes at three corners and the
   project's own scripts (r13).
-- Clock insertion delay (2.698 ns against 2.7), the shift-mode port skew
-  and removal of the register port, equivalence, RTL match, gate
-  simulation, LVS, IR drop, crossings and antennas pass in r13.
+- Clock insertion delay (2.626 ns against 2.7), the shift-mode port skew
+  and removal of the register port, DRC, LVS, routing, antennas, port
+  buffers, fanout, equivalence, RTL match, gate simulation, IR drop and
+  crossings pass in r14.
 
 Open, each with its figure in `signoff/pending` and its cause in `runs/`:
-- Setup after the ECO's full reroute (-0.640 ns), mostly on the register
-  bank's read multiplexer under its 7.27 ns crossing budget, and two
-  single-endpoint hold misses (r13).
-- DRC and routing: minimum-area shapes lost by the ECO's extraction order;
-  the fix (26c510e) has not been through a sign-off run yet.
-- Electrical: clock nets over the fanout limit after the ECO's split, port
-  buffers, one SRAM address slew and two capacitance pins (r13); the ECO
-  of 26c510e addresses them, not yet signed off.
+- Setup -0.618 ns on 20 endpoints (r14): the register bank's read
+  multiplexer under its 7.27 ns crossing budget, where the address fans out
+  through the smallest buffers; the ECO's repair on the old wires does not
+  reach them and its full reroute gives the same wires back.
+- Hold -0.006 ns on one sample input at the fast corner, and clock pin slew
+  of 254 ps against 150 at typical on four sample-capture flops (r14).
+- Two capacitance pins a few percent over their limits (r14).
 - Half-rate power at 62.0% of full load against 60%: the clock tree takes
   half of the half-rate power (r13).
-- Clock pin slew at typical on two gate-enable flops beside the pin.
 
 ## RTL freeze
 
