@@ -83,8 +83,12 @@ Own scripts
      - pass
    * - four-state reset simulation
      - pass
-   * - power and TopMetal2 spacing
-     - see the README; still running when this record was written
+   * - TopMetal2 spacing, final GDS
+     - pass, no TopMetal2 shape
+   * - power, final netlist with extracted parasitics, typical corner
+     - idle 8.1% (2.351 of 28.961 mW), pass; half rate 61.9% (17.934 of
+       28.961 mW), fail against 60%; the clock network takes 10.2 of
+       19.7 mW at half rate and 15.0 of 35.2 mW at full load
 
 Sign-off's power run gave 28.26 mW for the workload at the typical corner.
 ``runs/signoff.csv`` holds the recorded figures of this run.

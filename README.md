@@ -42,10 +42,10 @@ clean checkout of 90bd044) unless a row names another run.
 | DRC, LVS, routing | no violation | 0 (r13 had 76,250 minimum-area shapes, lost by the ECO's extraction order) | r14 |
 | antennas | no violation | 0 | r14 |
 | flops behind clock gates | at least 85% | 98.7% | r14 |
-| idle standard-cell power | at most 15% of full load | 8.1% (2.303 of 28.569 mW) | final netlist and SPEF, typical corner, r13 |
-| half-rate standard-cell power | at most 60% of full load | 62.0% (17.702 of 28.569 mW), **miss** | final netlist and SPEF, typical corner, r13 |
+| idle standard-cell power | at most 15% of full load | 8.1% (2.351 of 28.961 mW) | final netlist and SPEF, typical corner, r14 |
+| half-rate standard-cell power | at most 60% of full load | 61.9% (17.934 of 28.961 mW), **miss** | final netlist and SPEF, typical corner, r14 |
 | scan | eight balanced chains | 8 chains, 7,038 flops, flush passes on the final netlist | r14 |
-| TopMetal2 | nothing drawn, TM2.bR | no TopMetal2 shape | r13 |
+| TopMetal2 | nothing drawn, TM2.bR | no TopMetal2 shape | r14 |
 | four-state reset | no unknown control output | passes | r14 |
 | line and branch coverage | at least 90% | 97.3% of lines, 96.0% of branches (in CI) | r14 |
 
@@ -53,7 +53,7 @@ Power figures use the kit's typical-corner Liberty for cells and SRAMs and
 the bench's activity over a window of each case (`scripts/power/README.rst`),
 on the final netlist with its extracted parasitics. The SRAM part rests on
 the macros' behavioural models and is an estimate; the ratios count standard
-cells only. Sign-off's own power run gave 27.93 mW for the workload.
+cells only. Sign-off's own power run gave 28.26 mW for the workload (r14).
 
 The SDC sets no slew limit on clock paths, so the project has no clock-slew
 script of its own; sign-off's clocks check judges clock slew (150 ps at the
@@ -87,8 +87,8 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 - Hold -0.006 ns on one sample input at the fast corner, and clock pin slew
   of 254 ps against 150 at typical on four sample-capture flops (r14).
 - Two capacitance pins a few percent over their limits (r14).
-- Half-rate power at 62.0% of full load against 60%: the clock tree takes
-  half of the half-rate power (r13).
+- Half-rate power at 61.9% of full load against 60%: the clock network
+  takes 10.2 of 19.7 mW at half rate (r13, r14).
 
 ## RTL freeze
 
