@@ -4,7 +4,13 @@ Design review
 The plan was reviewed before design work by readers who had no part in it
 and were given only the requirements and the plan. Each finding below was
 shown with a concrete failing case. A second reading of the plan and the
-requirements, also without running anything, added items S1 to S3. The
+requirements, also without running anything, added items S1 to S3. Items
+C1 to C5 are the hazards of the capture stage that took the register bank off
+the ``clk_reg`` holding registers. Items C6 to C13 came from a reading of the
+requirements and of the changed sections of the specification, without the
+RTL. Each of their cases was then traced through the RTL, which already
+behaves safely in all eight, so their fixes are to the text. Item D1 came up
+when the window's clock gate was split. The
 specification (:doc:`spec`, :doc:`interface`) carries every fix. The last
 column names the testbench run (``+case=NAME``) or flow run that covers the
 case.
@@ -143,3 +149,232 @@ case.
        while a dwell end is in flight, so no result for the old definition
        is stored after the write.
      - ``reprogram``
+   * - C1
+     - The register decode, the write enables of every configuration
+       register and the 64-way read multiplexer took the ``clk_reg`` address
+       register directly, timed only by the one-period crossing bound without
+       a hold check. The routed design of r14 missed setup by 0.618 ns on 20
+       read data endpoints, where the address fans out to the multiplexer.
+     - high
+     - Address, write flag and write data are captured once in ``clk_core``,
+       and the decode, the writes and the read multiplexer start at the
+       capture registers as ordinary core paths. The read multiplexer has a
+       select stage and a data stage.
+     - the ``slack`` check of sign-off; the endpoints under the crossing
+       bound counted on the synthesized netlist
+   * - C2
+     - The holding registers are loaded at the ``clk_reg`` edge that raises
+       the request, and only the one-period bound limits their paths. A
+       capture taken as the request arrives could see them still settling.
+     - high
+     - The capture gate opens only on the rise of the synchronized request,
+       three core cycles after the first synchronizer flop takes the
+       request. The echo comes from the capture's own request flop, so the
+       holding registers are not reloaded before the capture.
+     - the ``crossings`` check of sign-off, with the holding registers
+       listed as a qualified crossing into the capture registers; every
+       testbench run
+   * - C3
+     - A core reset after the capture. The capture registers have no reset,
+       and a request that stays up across the reset must not be performed
+       with a copy taken before it, nor be lost.
+     - medium
+     - The capture's request flop is reset with the core. A request that is
+       still up rises again in the core after the reset and is captured
+       anew.
+     - ``resets``: core reset in every cycle of a write and a read, outcome
+       and first access after the release checked
+   * - C4
+     - A port reset removes a request after the register bank took it. The
+       next request is captured while the old access is still in flight
+       (a ``COEF`` write waiting for ``u_coef``, a histogram read, a read in
+       its data stage), which would then finish with the new address.
+     - medium
+     - The bank copies the coefficient address and data, the histogram word
+       and the read selects at the edge that takes the access, and commits a
+       register write at the next edge. A new capture needs the request to
+       fall and rise in the core, two core cycles at least, and the bank's
+       clock runs in every cycle while it is busy.
+     - ``resets``: port reset in every cycle of a ``COEF_LOW`` write and
+       read, and a read in the first cycle after the release; the
+       ``COEF`` and histogram paths rest on the structure
+   * - C5
+     - The capture and select registers have no reset, and their decode
+       feeds clock requests and gate enables. An unknown address after power
+       up could leave an enable unknown.
+     - low
+     - Every use of the decode is qualified by the request flop or the bank
+       state, which are reset.
+     - the four-state reset simulation (``scripts/reset_xsim``): no control
+       output unknown after reset, and a read in the first cycle after it
+   * - C6
+     - The text did not say which signal crosses into ``clk_core``. Were
+       ``reg_req`` itself synchronized, the core would capture 22 to 29 ns
+       after ``reg_req`` arrives, before the holding registers load, and the
+       second of two back-to-back writes would use the first one's address
+       and data.
+     - high
+     - None in the RTL. The port's request flop crosses, and it is set at
+       the same ``clk_reg`` edge that loads the holding registers, through
+       the same enable. The capture follows at least three core edges after
+       the first synchronizer flop takes it, and the port takes no new
+       request until the echo and acknowledge are seen low. The text now
+       says so.
+     - every testbench run: back-to-back writes to different registers
+       with inputs driven 2 ns after the ``clk_reg`` edge (the six writes
+       of each monitor enable in ``resets``), checked through the codes and
+       by reading back
+   * - C7
+     - ``rst_core_n`` asserted while ``reg_ack`` is 1 and the requester
+       still holds ``reg_req``. The request is performed again after the
+       reset, against "was then reset". A requester that drops ``reg_req``
+       during the repeat and starts its next request would take the
+       repeat's acknowledge for it, with wrong data, and stay one
+       acknowledge behind.
+     - high
+     - None in the RTL for the acknowledge. The port starts a request only
+       when a ready flag that the core reset clears has returned and the
+       echo and acknowledge of the old request are seen low, so the next
+       request waits until the repeat has finished. The repeat itself is
+       real. A request whose ``reg_req`` the port still samples high at
+       the first ``clk_reg`` edge after the release is performed again, and
+       acknowledged if ``reg_req`` is still 1. The ``rst_core_n`` row of the
+       interface now states this.
+     - ``resets``: core reset while ``reg_ack`` is up after a
+       ``COEF_LOW`` write and after a ``DWELL`` read, with ``reg_req``
+       dropped inside the reset, held 1, 2, 4 or 6 ``clk_reg`` edges past
+       the release, or held until the repeat's ``reg_ack`` (12 cases). The
+       repeated write must read back, the repeated read must return the
+       reset value, a write dropped inside the reset must read 0, and the
+       next read must return its own data, acknowledged no earlier than
+       ``clk_reg`` edge 5.
+   * - C8
+     - ``rst_reg_n`` asserted between the rise of the synchronized request
+       and the take. The core still takes and performs the access, against
+       "a request that the register bank had not yet taken is dropped". The
+       same holds for a write or ``HIST_LOW`` read whose hold-off ends just
+       after the assertion.
+     - medium
+     - None in the RTL. Only the first request synchronizer flop is
+       cleared, so the core can take the access up to the third
+       ``clk_core`` edge after the assertion, and it uses the capture
+       registers, which hold the request's own address and data. The
+       ``rst_reg_n`` row now gives the outcome in port terms. A request
+       whose ``reg_ack`` had not been seen may or may not be performed,
+       and one that is performed uses its own address and data.
+     - ``resets``: port reset at one random point in every ``clk_reg``
+       cycle of a ``COEF_LOW`` write and read, which reaches this window
+       only by chance, and ``COEF_LOW`` must read the old or the new
+       value. ``resets`` also cuts a ``FIT_REF`` write that a dwell end
+       holds off. With the reset 1, 4 or 8 ``clk_reg`` edges after the
+       launch, while ``STATE`` shows the dwell end in flight, the write
+       must be dropped. With the reset 8 ``clk_core`` cycles before to 2
+       after the strobe that the last dwell's latency predicts,
+       ``FIT_REF`` must read the old or the new value, and a write
+       acknowledged before the reset must have taken effect. In the
+       ``resets`` run the write was dropped up to 2 cycles before that
+       strobe and performed, without ``reg_ack``, from the strobe on, so
+       these placements straddle the end of the hold-off. The transfers
+       after the release are checked as for C11.
+   * - C9
+     - A requester that is not reset keeps ``reg_req`` at 1 through
+       ``rst_reg_n``. The text did not say whether the request is
+       performed after the release. With edge detection the port would
+       hang, with level detection a request already taken is performed
+       twice.
+     - medium
+     - None in the RTL. The port samples ``reg_req`` by level, so the
+       request is taken after the release and acknowledged, and it is
+       performed a second time if the core had performed it before the
+       reset. The ``rst_reg_n`` row now says so.
+     - ``resets``: port reset at each of the first ten ``clk_reg`` edges
+       of a ``COEF_LOW`` write and at five of a read, with ``reg_req``
+       held through the reset until ``reg_ack`` (15 cases). ``reg_ack``
+       must come after the release, no earlier than edge 5 from it, the
+       read must return the register's value and the write must read back
+       with its own data. A second performance of the write is not
+       observable on ``COEF_LOW``.
+   * - C10
+     - ``rst_core_n`` asserted while the core's acknowledge is in the
+       second flop of its ``clk_reg`` synchronizer. ``reg_ack`` still rises
+       during the reset, against "the port gives no acknowledge", and
+       ``reg_rdata`` is loaded then.
+     - low
+     - None in the RTL. The acknowledge is true, because the access was
+       performed before the reset, and the core's read data register has
+       no reset and loads only when a read completes, so it still holds
+       the read's data. ``reg_ack`` can rise at the first or second
+       ``clk_reg`` edge after the assertion and is 0 from the third. The
+       ``rst_core_n`` row now says so.
+     - ``resets``: core reset in every ``clk_reg`` cycle of a read and a
+       write, which includes the cycles in which the acknowledge is in the
+       second and third flop. The bench fails on ``reg_ack`` high from the
+       third edge of a core reset, and a read acknowledged before the
+       release must return the value written before it.
+   * - C11
+     - ``rst_reg_n`` asserted just after the bank takes a ``COEF`` write
+       that waits for ``u_coef``. If the core raised its acknowledge when
+       the write completes, after a wait of more than about 430 ns the
+       pulse could be taken as the acknowledge of the first request after
+       the reset. The text gave no bound on the store wait.
+     - low
+     - None in the RTL. The core raises no acknowledge for an access whose
+       request has fallen since the take, so such an access completes
+       silently. One raised at the very edge at which the request falls is
+       lost in the port's reset, and after an early withdrawal the port
+       waits for it to be seen low before the next request. No bound on the
+       store wait is needed. The ``rst_reg_n`` row now says so.
+     - ``resets``: port reset every second ``clk_core`` cycle from 8 to
+       64 cycles after the launch of a ``COEF[k]`` write (29 cases), the
+       requester dropping ``reg_req`` at the first edge at which it sees
+       the reset or ``reg_ack``. A read of ``ID`` raised in the cycle of
+       the release must return ``ID`` and not the ``COEF_LOW`` value left
+       in the read data register, acknowledged no earlier than
+       ``clk_reg`` edge 5, and a write, its read back and a read of
+       ``COEF[k]`` (0) follow. No case withdraws a request early without
+       a reset.
+   * - C12
+     - The transfer length, "about eight ``clk_reg`` cycles", was not
+       derived and named no start or end.
+     - low
+     - Counted from the RTL and from the edge that launches ``reg_req``,
+       ``reg_ack`` rises at edge 5 or 6 (7 when a synchronizer flop
+       resolves late), falls at the edge at which the port samples
+       ``reg_req`` low, and the port sets its request flop for the next
+       request four edges after that, so back-to-back transfers start every
+       10 or 11 cycles. The specification sets no bound on register access time, so
+       the figures are not a requirement. The interface gives them in a
+       table.
+     - ``resets``: after each case of C7 to C11, a read on an idle port
+       must raise ``reg_ack`` at ``clk_reg`` edge 5 to 7 from its launch.
+       The back-to-back start every 10 or 11 cycles is not checked.
+       ``resets`` also prints its own measure of a whole transfer (8
+       ``clk_reg`` cycles, with a requester that answers 2 ns after each
+       edge) and uses it to place the reset points.
+   * - C13
+     - ``HIST_LOW`` read path. The selects name ``HIST_HIGH`` but not
+       the store output, so the text did not say where the store word
+       enters the read data register, nor how many edges the read adds.
+     - low
+     - None in the RTL. A ``HIST_LOW`` read bypasses the selects. Three
+       ``clk_core`` edges after the alarm unit starts the store read, bits
+       [31:0] of the word go into the read data register and bits [63:32]
+       into ``HIST_HIGH``, with the acknowledge. The store read starts one
+       or two edges after the take, and up to three edges later while an
+       alarm update is in flight. The specification and the interface now
+       say so.
+     - ``histogram``: 194 ``HIST_LOW`` and 194 ``HIST_HIGH`` reads checked
+       against the model, some racing alarm updates. No case checks the
+       edge count.
+   * - D1
+     - A coefficient write can start in the first cycle of its request while
+       the window's clock is open for a sample. A memory gate requested by
+       the write opens one cycle later, so the coefficient store misses the
+       write that the window acknowledges.
+     - high
+     - The coefficient store stays on the window's unit gate, whose request
+       is unchanged. The delay lines and the datapath have gates of their
+       own, and RTL assertions check that each is open at every edge that
+       can change its registers.
+     - Not covered by a case, since every case loads the coefficients before
+       the samples start. The assertions run in every case.

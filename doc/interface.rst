@@ -163,10 +163,97 @@ The register port is a four-phase request and acknowledge in ``clk_reg``:
 4. The block drops ``reg_ack``. The next request may start once ``reg_ack``
    is 0.
 
-The request crosses into ``clk_core`` and the acknowledge back into
-``clk_reg`` through synchronizers. An access takes about six ``clk_reg``
-cycles when nothing holds it off. Address, write data and read data cross in
-flops that are held stable by the handshake and have no reset.
+``reg_req`` itself never crosses into ``clk_core``. At a ``clk_reg`` edge at
+which ``reg_req`` is 1 and the port is free, the port sets its request flop
+and loads ``reg_addr``, ``reg_we`` and ``reg_wdata`` into holding registers.
+The request flop crosses into ``clk_core`` through a three-flop synchronizer.
+One ``clk_core`` cycle after the synchronized request rises, the core copies
+the holding registers into its own capture registers, once per request, and
+sets its own request flop. The address decode, the register writes and the
+read multiplexer work only on this copy. The core's acknowledge and its
+request flop, which serves as the echo, cross back into ``clk_reg`` through
+three-flop synchronizers. Read data is loaded into a ``clk_core`` register
+when a read completes, together with the acknowledge, and changes only when a
+later read completes. ``reg_rdata`` is loaded from it at the edge that raises
+``reg_ack``. None of these data registers has a reset.
+
+The port is free when its request flop is 0 and the synchronized echo and
+acknowledge of the previous request are both 0, and after a core reset also
+a ready flag must have returned (see `Resets`_). The holding registers are
+therefore never reloaded before the core has captured them and dropped its
+request. The port samples ``reg_req`` by level, not by edge. ``reg_ack`` and
+the request flop fall at the first ``clk_reg`` edge at which the port samples
+``reg_req`` low. A requester that raises the next request at once is held,
+with ``reg_ack`` at 0, until the core's side has gone idle. A request whose
+``reg_req`` falls before its ``reg_ack`` keeps the request flop up until the
+core has echoed it, so it is still performed unless a hold-off keeps it
+waiting until the fall reaches the core, and it gets no ``reg_ack``.
+
+A register read has two stages. The edge that takes the read decodes the
+captured address into one select per register, and the next edge takes the
+selected register's value whole into the read data register and raises the
+acknowledge. A ``HIST_LOW`` read does not use the selects. The alarm unit
+reads the word from ``u_hist`` one edge after the take, or two when its clock
+opens for the read, and three edges after the store read starts the word's
+bits [31:0] are taken into the read data register and bits [63:32] into
+``HIST_HIGH``, with the acknowledge. The store read waits up to three more
+edges while an alarm update of the store is in flight.
+
+The table counts ``clk_core`` edges from the edge at which the synchronized
+request rises, for an access that nothing holds off. The register bank takes
+the access one edge after the capture when its clock gates are already open,
+and two edges after it when they open for the access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - ``clk_core`` edge
+   * - address, ``reg_we`` and write data captured
+     - 1
+   * - register bank takes the access, read selects decoded
+     - 2 or 3
+   * - register read: read data and acknowledge
+     - 3 or 4
+   * - register write: write and acknowledge
+     - 3 or 4
+   * - ``HIST_LOW`` read: store read starts
+     - 3 to 5
+   * - ``HIST_LOW`` read: read data, ``HIST_HIGH`` and acknowledge
+     - 6 to 8
+
+In ``clk_reg``, a transfer that nothing holds off runs as below, counted from
+the edge that launches ``reg_req``. The requester is taken to sample
+``reg_ack`` at its ``clk_reg`` edges and to launch its answer at the same
+edge. The
+spread comes from the phase of the two clocks and from whether the core's
+gates are already open. A synchronizer flop that resolves late adds one edge
+to the rows after it, so ``reg_ack`` can rise as late as edge 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - ``clk_reg`` edge
+   * - request flop set, holding registers loaded
+     - 1
+   * - ``reg_ack`` rises, ``reg_rdata`` loaded
+     - 5 or 6
+   * - requester samples ``reg_ack`` and launches the fall of ``reg_req``
+     - 6 or 7
+   * - port samples ``reg_req`` low, ``reg_ack`` falls
+     - 7 or 8
+   * - request flop set for the next request, at the earliest
+     - 11 or 12
+
+Back-to-back transfers thus start every 10 or 11 ``clk_reg`` cycles. These
+figures follow from the structure. The specification sets no bound on
+register access time, so they are not a requirement, and a requester waits
+for ``reg_ack`` rather than counting cycles. ``COEF`` writes and ``HIST_LOW``
+reads also wait for their store, and some writes wait for a dwell end (see
+`Requests that meet`_).
 
 Resets
 ------
@@ -194,28 +281,71 @@ of both domains and the three-flop handshake chains that each reset clears.
        levels, fit, codes (512 and 128), loop state, counters, sample and
        segment state, in-flight frames and dwell ends. The SRAM contents are
        kept but have no meaning for the data path until rewritten, except
-       ``u_coef``, which keeps its coefficients. While the core is in reset
-       the port gives no acknowledge: ``reg_ack`` falls, or stays 0, within
-       three ``clk_reg`` cycles of the reset's assertion. A request that is
-       up when the core leaves reset is then performed and acknowledged. A
-       write that was acknowledged before the reset has taken effect and was
-       then reset; a write whose acknowledge had not yet been seen may or may
-       not have taken effect before the reset cleared it, which is the same
+       ``u_coef``, which keeps its coefficients. The capture registers and
+       the core's read data register have no reset and keep their values.
+       An acknowledge that had passed the first flop of its ``clk_reg``
+       synchronizer before the assertion still raises ``reg_ack`` at the
+       first or second ``clk_reg`` edge after it, for one or two cycles.
+       That acknowledge is true, because the access was performed before
+       the reset, and ``reg_rdata`` holds its data. From the third edge
+       after the assertion ``reg_ack`` is 0 until a request is acknowledged
+       after the release. A request raised while the core is in reset is
+       held without ``reg_ack``. The port also takes no new request from
+       the third edge after the assertion until a ready flag, which the
+       core reset clears like the echo and acknowledge synchronizers, has
+       returned after the release, so it never takes the cleared echo for
+       an idle core.
+
+       A request that is still up after the release rises again in the
+       core, is captured anew from the holding registers and is performed.
+       This includes a request that was acknowledged before the reset and
+       whose ``reg_req`` is still 1. Such a request is performed again if
+       the port samples ``reg_req`` high at the first ``clk_reg`` edge
+       after ``rst_core_n`` is released, and it is not if the port sampled
+       ``reg_req`` low at an edge before the release. If that first edge is
+       the first low sample, it may or may not be. A write held up in this
+       way takes effect again after the reset, and a read returns the value
+       after the reset. The access raises ``reg_ack`` only if ``reg_req``
+       is still 1 when its acknowledge arrives. The next request waits in
+       the port until the access has finished, so every ``reg_ack``
+       belongs to the request that is up. A write that was acknowledged,
+       and whose ``reg_req`` the port sampled low before the release, has
+       taken effect and was then reset.
+       A write whose acknowledge had not yet been seen may or may not have
+       taken effect before the reset cleared it, which is the same
        outcome.
    * - ``rst_reg_n`` alone
      - ``reg_ack`` is 0 and no request is taken while the register-port
-       logic is in reset. The core keeps running. A request whose access had
-       not started in the core is dropped; one that had started completes in
-       the core, and its acknowledge is discarded. The core's handshake is
-       cleared so that the first request after the reset starts clean.
+       logic is in reset. The core keeps running. A request whose
+       ``reg_ack`` had not been seen when ``rst_reg_n`` is asserted may or
+       may not be performed. Only the first flop of the request
+       synchronizer is cleared, so the core can still take the access up
+       to the third ``clk_core`` edge after the assertion, which includes a
+       write or ``HIST_LOW`` read whose hold-off ends in that time. A
+       request that is performed uses its own address and data. An access
+       that the core has taken completes, unless a dwell end or a histogram
+       clear still holds it off when the request falls, in which case it is
+       dropped. The core raises no acknowledge
+       for an access whose request has fallen before it completes, and one
+       raised at the very edge at which the request falls is lost in the
+       port's reset, so nothing of the old access reaches the port after
+       the release. The core's handshake is cleared so that the first
+       request after the reset starts clean.
+
+       A requester that is not reset with the port may keep ``reg_req`` at
+       1 across the reset. Because the port samples ``reg_req`` by level,
+       that request is taken after the release and acknowledged. It is
+       performed a second time if the core had already performed it before
+       the reset.
    * - both
      - the union of the two
    * - ``test_mode`` = 1
      - the reset synchronizers are bypassed, and each reset port drives its
        flops directly
 
-An access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` is
-released; it is held until the core is out of reset too.
+A request may be raised in the first ``clk_reg`` cycle after either reset is
+released. The port holds it, with ``reg_ack`` at 0, until its own logic and
+the core are out of reset and the core's side of the handshake is idle.
 
 Register map
 ------------

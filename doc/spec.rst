@@ -490,6 +490,34 @@ synchronizers are bypassed and the reset port drives the flops directly. The
 register port crossing and the effect of each reset are specified in
 :doc:`interface`.
 
+Only a few dozen registers take data from the other clock domain. In
+``clk_core`` they are the first flop of the request synchronizer and the
+capture registers of address, write flag and write data (45 flops), which
+load once, through their own clock gate, one cycle after the synchronized
+request rises. In ``clk_reg`` they are the first flops of the acknowledge and
+echo synchronizers and the ``reg_rdata`` register. The request synchronizer
+samples the port's request flop, which is set at the ``clk_reg`` edge that
+loads the holding registers, and never ``reg_req`` itself. Every path between
+the two clocks ends at one of these, and its delay is bounded to one core
+period without a hold check. The address decode, the register writes and the
+read multiplexer start at the capture registers and are timed as ordinary
+``clk_core`` logic, with hold, derates and uncertainty.
+
+The read multiplexer has two register stages. The select stage decodes the
+captured address into 42 selects: one for each of the 23 registers from
+``ID`` to ``ABANDON_COUNT``, two one-hot groups of eight for the upper and
+lower three bits of the entry that the ``WINDOW`` and ``LEVEL`` tables
+share, and one each for the two tables and ``HIST_HIGH``. The data stage
+ANDs the two entry groups into 64 entry selects and forms a balanced AND-OR
+tree of the selected values per bit into the read data register. The two
+groups take a quarter of the flops of a full one-hot entry select, which
+kept the starting utilization within half a point of 54%. The address fan-out and the
+64-way selection are thus never in one cycle. The select registers load
+through their own clock gate when the register bank takes a read. A
+``HIST_LOW`` read bypasses them. Its word from ``u_hist`` goes into the read
+data register (bits [31:0]) and ``HIST_HIGH`` (bits [63:32]) at the edge
+after the store's output register holds it.
+
 Full scan: every flop is a scan flop, stitched into eight balanced chains in
 placement order on ``clk_core``. The scan ports stand in the RTL with
 ``scan_out`` tied low and are stitched by the flow. No chain ends on the
@@ -503,8 +531,15 @@ and is enabled only while a sample, a pass, a dwell-end step or a register
 access is in flight. Unit gates below it, placed next to their units, serve
 the window, the transform, the power pass, the window sums, log2 and fit,
 the loop, the alarms, and the register bank (by write enable). The SRAM clock
-pins are behind the gates of their users. At most 2% of the flops stay
-ungated: the sample port capture, the synchronizers and the enable logic.
+pins are behind the gates of their users. The window has three gates. Its
+datapath gate clocks the operand, product, sum and window write registers
+for eight cycles per sample of a frame and never for a fill-block sample.
+Its delay-line gate clocks the three delay lines and their read registers
+for the read and the write of each sample. Its unit gate clocks the stage
+flags, the coefficient handshake and the coefficient store, because a
+coefficient write can start in any cycle in which that gate is open. At most
+2% of the flops stay ungated: the sample port capture, the synchronizers and
+the enable logic.
 Multiplier operands are held in enabled registers so that an idle multiplier
 sees no toggles. Gate enables are registered one cycle ahead so that they
 meet the early clock at the gates.
@@ -522,6 +557,10 @@ Floorplan
 
 The die is a 3:2 rectangle sized for 54% starting utilization, counting cells
 and macros over the core, with every flop counted as its scan flop. The
+outline was fixed at RTL freeze at 2092.25 by 1394.83 um (2,918,400 um2 at
+most), and a netlist change under freeze or an ECO keeps it. The first
+estimate of 30,000 cells was corrected to about 55,000 logic cells and 7,000
+scan flops at a transform width of 12, as synthesized in run r01. The
 macros are horizontal strips that block Metal1 to Metal4, with their pins on
 one long edge, so they are placed only R0 or MX with the pin edge facing the
 logic. Four macro rows leave two logic bands:

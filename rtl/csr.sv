@@ -101,7 +101,8 @@ module csr (
     STATE_COMMIT,
     STATE_COEF_WAIT,
     STATE_HIST_HOLD,
-    STATE_HIST_WAIT
+    STATE_HIST_WAIT,
+    STATE_READ
   } state_t;
 
   state_t state;
@@ -425,50 +426,99 @@ module csr (
     end
   end
 
-  // read mux
-  logic [31:0] hist_high;
-  logic [31:0] read_value;
-  logic [17:0] level_entry;
+  // read selects
+  logic        read_start;
+  logic        clk_read_select;
+  logic [22:0] select_fixed;
+  logic [7:0]  select_entry_high;
+  logic [7:0]  select_entry_low;
+  logic [63:0] select_entry;
+  logic        select_window;
+  logic        select_level;
+  logic        select_hist_high;
 
-  assign level_entry = level_table[access_address[5:0]];
+  assign read_start = (state == STATE_IDLE) & new_access & ~access_write & ~hist_low_access;
 
-  always_comb begin
-    case (access_address)
-      ADDRESS_ID: read_value = ID_VALUE;
-      ADDRESS_CTRL: read_value = {28'd0, hist_clear_requested | hist_clear_busy, ctrl_hist, ctrl_loop, ctrl_enable};
-      ADDRESS_DWELL: read_value = {24'd0, dwell_q};
-      ADDRESS_SEG_COUNT: read_value = {28'd0, seg_count_q};
-      ADDRESS_STATUS: read_value = {25'd0, status};
-      ADDRESS_IRQ_EN: read_value = {25'd0, irq_enable};
-      ADDRESS_ALARM0: read_value = alarm0;
-      ADDRESS_ALARM1: read_value = alarm1;
-      ADDRESS_LEVEL_TARGET: read_value = {12'd0, level_target_q};
-      ADDRESS_SLOPE_TARGET: read_value = {8'd0, slope_target_q};
-      ADDRESS_FIT_REF: read_value = {18'd0, fit_ref_q};
-      ADDRESS_LOOP_GAINS: read_value = loop_gains_q;
-      ADDRESS_CODE_INIT: read_value = {8'd0, tilt_init_q, 6'd0, gain_init_q};
-      ADDRESS_CODES: read_value = {8'd0, eq_tilt, 6'd0, eq_gain};
-      ADDRESS_FIT_LEVEL: read_value = {{12{fit_level[19]}}, fit_level};
-      ADDRESS_FIT_SLOPE: read_value = {{8{fit_slope[23]}}, fit_slope};
-      ADDRESS_ALARM_CFG: read_value = {12'd0, hist_shift_q, alarm_limit_q};
-      ADDRESS_COEF_LOW: read_value = coef_low;
-      ADDRESS_STATE: read_value = {24'd0, segment_current, 1'b0, segment_valid, dwell_pending | back_busy, fit_valid};
-      ADDRESS_SAMPLE_COUNT: read_value = sample_count;
-      ADDRESS_FRAME_COUNT: read_value = frame_count;
-      ADDRESS_DWELL_COUNT: read_value = dwell_count;
-      ADDRESS_ABANDON_COUNT: read_value = abandon_count;
-      default: begin
-        if (window_access) begin
-          read_value = window_table[access_address[5:0]];
-        end else if (level_access) begin
-          read_value = {level_entry[17:16], 14'd0, level_entry[15:0]};
-        end else if (hist_high_access) begin
-          read_value = hist_high;
-        end else begin
-          read_value = 32'd0;
-        end
-      end
-    endcase
+  clock_gate u_gate_read_select (
+    .clk         (clk_north),
+    .enable      (read_start),
+    .test_enable (test_enable),
+    .clk_gated   (clk_read_select)
+  );
+
+  // loaded once per read, so no reset
+  always_ff @(posedge clk_read_select) begin
+    for (int n = 0; n < 23; n++) begin
+      select_fixed[n] <= (access_address == 12'(n));
+    end
+    for (int n = 0; n < 8; n++) begin
+      select_entry_high[n] <= (access_address[5:3] == 3'(n));
+      select_entry_low[n] <= (access_address[2:0] == 3'(n));
+    end
+    select_window <= window_access;
+    select_level <= level_access;
+    select_hist_high <= hist_high_access;
+  end
+
+  // read data
+  logic [31:0]       hist_high;
+  logic [22:0][31:0] fixed_value;
+  logic [31:0]       read_value;
+
+  assign fixed_value[ADDRESS_ID] = ID_VALUE;
+  assign fixed_value[ADDRESS_CTRL] = {28'd0, hist_clear_requested | hist_clear_busy, ctrl_hist, ctrl_loop, ctrl_enable};
+  assign fixed_value[ADDRESS_DWELL] = {24'd0, dwell_q};
+  assign fixed_value[ADDRESS_SEG_COUNT] = {28'd0, seg_count_q};
+  assign fixed_value[ADDRESS_STATUS] = {25'd0, status};
+  assign fixed_value[ADDRESS_IRQ_EN] = {25'd0, irq_enable};
+  assign fixed_value[ADDRESS_ALARM0] = alarm0;
+  assign fixed_value[ADDRESS_ALARM1] = alarm1;
+  assign fixed_value[ADDRESS_LEVEL_TARGET] = {12'd0, level_target_q};
+  assign fixed_value[ADDRESS_SLOPE_TARGET] = {8'd0, slope_target_q};
+  assign fixed_value[ADDRESS_FIT_REF] = {18'd0, fit_ref_q};
+  assign fixed_value[ADDRESS_LOOP_GAINS] = loop_gains_q;
+  assign fixed_value[ADDRESS_CODE_INIT] = {8'd0, tilt_init_q, 6'd0, gain_init_q};
+  assign fixed_value[ADDRESS_CODES] = {8'd0, eq_tilt, 6'd0, eq_gain};
+  assign fixed_value[ADDRESS_FIT_LEVEL] = {{12{fit_level[19]}}, fit_level};
+  assign fixed_value[ADDRESS_FIT_SLOPE] = {{8{fit_slope[23]}}, fit_slope};
+  assign fixed_value[ADDRESS_ALARM_CFG] = {12'd0, hist_shift_q, alarm_limit_q};
+  assign fixed_value[ADDRESS_COEF_LOW] = coef_low;
+  assign fixed_value[ADDRESS_STATE] = {24'd0, segment_current, 1'b0, segment_valid, dwell_pending | back_busy, fit_valid};
+  assign fixed_value[ADDRESS_SAMPLE_COUNT] = sample_count;
+  assign fixed_value[ADDRESS_FRAME_COUNT] = frame_count;
+  assign fixed_value[ADDRESS_DWELL_COUNT] = dwell_count;
+  assign fixed_value[ADDRESS_ABANDON_COUNT] = abandon_count;
+
+  // table entries are selected in two one-hot halves, which take a quarter of the flops of a full one-hot select
+  for (genvar w = 0; w < 64; w++) begin : g_select_entry
+    assign select_entry[w] = select_entry_high[w / 8] & select_entry_low[w % 8];
+  end
+
+  // one balanced and-or tree per bit
+  logic [63:0][31:0] level_value;
+
+  for (genvar w = 0; w < 64; w++) begin : g_level_value
+    assign level_value[w] = {level_table[w][17:16], 14'd0, level_table[w][15:0]};
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_read_bit
+    logic [22:0] fixed_bit;
+    logic [63:0] window_bit;
+    logic [63:0] level_bit;
+
+    for (genvar n = 0; n < 23; n++) begin : g_fixed
+      assign fixed_bit[n] = fixed_value[n][b];
+    end
+
+    for (genvar w = 0; w < 64; w++) begin : g_entry
+      assign window_bit[w] = window_table[w][b];
+      assign level_bit[w] = level_value[w][b];
+    end
+
+    assign read_value[b] = (|(fixed_bit & select_fixed))
+                         | (select_window & (|(window_bit & select_entry)))
+                         | (select_level & (|(level_bit & select_entry)))
+                         | (select_hist_high & hist_high[b]);
   end
 
   // access sequence
@@ -521,7 +571,7 @@ module csr (
                 state <= STATE_HIST_WAIT;
               end
             end else begin
-              access_ack <= 1'b1;
+              state <= STATE_READ;
             end
           end
         end
@@ -570,6 +620,11 @@ module csr (
           end
         end
 
+        STATE_READ: begin
+          access_ack <= answer;
+          state <= STATE_IDLE;
+        end
+
         default: state <= STATE_IDLE;
       endcase
     end
@@ -577,7 +632,7 @@ module csr (
 
   // transferred data, held by the handshake
   always_ff @(posedge clk_control) begin
-    if (state == STATE_IDLE && new_access && !access_write && !hist_low_access) begin
+    if (state == STATE_READ) begin
       access_read_data <= read_value;
     end
     if (state == STATE_HIST_WAIT && hist_read_ack) begin

@@ -60,13 +60,24 @@ module pfb_window #(
   localparam int SHIFT = 16 - W;
 
   logic unit_enable;
+  logic delay_enable;
+  logic datapath_enable;
+  logic unit_request;
+  logic delay_request;
+  logic datapath_request;
   logic clk_unit;
+  logic clk_delay;
+  logic clk_datapath;
 
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       unit_enable <= 1'b0;
+      delay_enable <= 1'b0;
+      datapath_enable <= 1'b0;
     end else begin
-      unit_enable <= clock_request;
+      unit_enable <= unit_request;
+      delay_enable <= delay_request;
+      datapath_enable <= datapath_request;
     end
   end
 
@@ -77,8 +88,24 @@ module pfb_window #(
     .clk_gated   (clk_unit)
   );
 
+  clock_gate u_gate_delay (
+    .clk         (clk_north),
+    .enable      (delay_enable),
+    .test_enable (test_enable),
+    .clk_gated   (clk_delay)
+  );
+
+  clock_gate u_gate_datapath (
+    .clk         (clk_north),
+    .enable      (datapath_enable),
+    .test_enable (test_enable),
+    .clk_gated   (clk_datapath)
+  );
+
+  // the coefficient store stays on the unit clock. a write can start in the first cycle of its request
+  // while that clock is open for a sample, and a gate requested by the write would open one cycle late
   assign coef_clk = clk_unit;
-  assign dly_clk = clk_unit;
+  assign dly_clk = clk_delay;
 
   // stage n holds the sample read n cycles ago
   logic [10:1] stage;
@@ -200,7 +227,7 @@ module pfb_window #(
   logic signed [13:0] past_i;
   logic signed [13:0] past_q;
 
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_datapath) begin
     if (operand_load) begin
       tap <= tap_next;
       past_i <= past_next[13:0];
@@ -261,7 +288,7 @@ module pfb_window #(
   logic [29:0] partial_sum_q;
   logic [29:0] partial_carry_q;
 
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_datapath) begin
     if (|stage[6:3]) begin
       {partial_carry_i, partial_sum_i} <= carry_save(tap, past_i);
       {partial_carry_q, partial_sum_q} <= carry_save(tap, past_q);
@@ -272,7 +299,7 @@ module pfb_window #(
   logic signed [29:0] product_i;
   logic signed [29:0] product_q;
 
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_datapath) begin
     if (|stage[7:4]) begin
       product_i <= partial_sum_i + partial_carry_i;
       product_q <= partial_sum_q + partial_carry_q;
@@ -296,7 +323,7 @@ module pfb_window #(
   assign sum_base_i = stage[5] ? 19'sd0 : sum_i;
   assign sum_base_q = stage[5] ? 19'sd0 : sum_q;
 
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_datapath) begin
     if (|stage[8:5]) begin
       sum_i <= sum_base_i + rounded_i + round_up_i;
       sum_q <= sum_base_q + rounded_q + round_up_q;
@@ -336,14 +363,14 @@ module pfb_window #(
   logic [7:0] context_index;
   logic [1:0] context_frame_count;
 
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_datapath) begin
     if (stage[5]) begin
       context_index <= sample_index;
       context_frame_count <= sample_frame_count;
     end
   end
 
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_datapath) begin
     if (stage[9]) begin
       window_write_data <= {narrow_q, narrow_i};
       window_write_word <= {context_frame_count[0], context_index[7:1]};
@@ -357,6 +384,16 @@ module pfb_window #(
   assign window_write_soon = stage[9];
   assign window_write = stage[10];
 
-  assign clock_request = sample_wake | sample_valid | delay_write | (|stage[9:1]) | coef_write_req | coef_write_done;
+  // clock requests
+  // the datapath registers load only in stages 2 to 9. the delay lines are read in the cycle of
+  // sample_valid, then written and captured in the next, so sample_wake and sample_valid open both edges
+  assign unit_request = sample_wake | sample_valid | delay_write | (|stage[9:1]) | coef_write_req | coef_write_done;
+  assign delay_request = sample_wake | sample_valid;
+  assign datapath_request = |stage[8:1];
+  assign clock_request = unit_request | delay_request | datapath_request;
+
+  // a register behind a closed gate never has to change
+  assert property (@(posedge clk_free) !((|stage[9:2]) && !datapath_enable));
+  assert property (@(posedge clk_free) !((read_now || delay_write) && !delay_enable));
 
 endmodule

@@ -32,6 +32,12 @@ module reg_port (
   logic load_read;
   logic clk_request_hold;
   logic clk_read_hold;
+  logic hold_write;
+  logic [11:0] hold_address;
+  logic [31:0] hold_write_data;
+  logic request_synced;
+  logic capture;
+  logic clk_capture;
 
   // request side, clk_reg
   // A request starts only when the core's echo of the last one and its
@@ -64,11 +70,11 @@ module reg_port (
     .clk_gated   (clk_request_hold)
   );
 
-  // held while the request is up, so no reset
+  // held until the echo returns, so no reset
   always_ff @(posedge clk_request_hold) begin
-    access_write <= reg_we;
-    access_address <= reg_addr;
-    access_write_data <= reg_wdata;
+    hold_write <= reg_we;
+    hold_address <= reg_addr;
+    hold_write_data <= reg_wdata;
   end
 
   // request into clk_core
@@ -77,8 +83,35 @@ module reg_port (
     .rst_n   (rst_core_n),
     .clear_n (reg_clear_n),
     .d       (request_q),
-    .q       (access_request)
+    .q       (request_synced)
   );
+
+  // capture in clk_core
+  // A core reset clears access_request, so a request that is still up is
+  // captured again when the core leaves reset.
+  assign capture = request_synced & ~access_request;
+
+  always_ff @(posedge clk_free or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      access_request <= 1'b0;
+    end else begin
+      access_request <= request_synced;
+    end
+  end
+
+  clock_gate u_gate_capture (
+    .clk         (clk_free),
+    .enable      (capture),
+    .test_enable (test_enable),
+    .clk_gated   (clk_capture)
+  );
+
+  // loaded once per request, so no reset
+  always_ff @(posedge clk_capture) begin
+    access_write <= hold_write;
+    access_address <= hold_address;
+    access_write_data <= hold_write_data;
+  end
 
   // acknowledge and request echo back into clk_reg
   sync_3ff u_sync_ack (

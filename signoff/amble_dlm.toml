@@ -64,11 +64,12 @@ from = ["u_reg_port.request_q", "access_ack", "access_request"]
 stages = 3
 reason = "four-phase handshake, each level through a three-flop synchronizer whose first flop is also cleared by the sending domain's reset"
 
-# register port address and data
+# register port address and data, copied once into clk_core
 [[crossing]]
 scheme = "qualified"
-from = ["access_address", "access_write", "access_write_data"]
-reason = "held in clk_reg from the rise of the request until its echo returns, and read by the core only while the synchronized request is up"
+from = ["u_reg_port.hold_address", "u_reg_port.hold_write", "u_reg_port.hold_write_data"]
+to = ["access_address", "access_write", "access_write_data"]
+reason = "held in clk_reg from the rise of the request until its echo returns, and loaded once into the core's capture registers through a clock gate that only the rise of the synchronized request opens, three core cycles after the first synchronizer flop takes the request; the echo is taken after the capture, so the holding registers stay until it is done"
 
 [[crossing]]
 scheme = "qualified"

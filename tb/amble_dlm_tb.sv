@@ -7,6 +7,7 @@ module amble_dlm_tb;
   localparam logic [11:0] ADDRESS_STATUS = 12'h004;
   localparam logic [11:0] ADDRESS_IRQ_EN = 12'h005;
   localparam logic [11:0] ADDRESS_CODE_INIT = 12'h00C;
+  localparam logic [11:0] ADDRESS_FIT_REF = 12'h00A;
   localparam logic [11:0] ADDRESS_CODES = 12'h00D;
   localparam logic [11:0] ADDRESS_COEF_LOW = 12'h011;
   localparam logic [11:0] ADDRESS_STATE = 12'h012;
@@ -16,6 +17,7 @@ module amble_dlm_tb;
   localparam logic [11:0] ADDRESS_WINDOW = 12'h040;
   localparam logic [11:0] ADDRESS_LEVEL = 12'h080;
   localparam logic [11:0] ADDRESS_UNLISTED = 12'h0C0;
+  localparam logic [11:0] ADDRESS_COEF = 12'h100;
 
   localparam logic [31:0] ID_VALUE = 32'h414D_0001;
   localparam logic [9:0] GAIN_RESET = 10'd512;
@@ -26,12 +28,17 @@ module amble_dlm_tb;
   localparam int LATENCY_LIMIT = 2400;
   localparam real RESET_LENGTH_NS = 400.0;
   localparam int ACK_TIMEOUT = 4000;
+  localparam int ACK_EDGE_FIRST = 5;
+  localparam int ACK_EDGE_LAST = 7;
   localparam int TEST_ACK_LIMIT = 64;
   localparam int STALL_LIMIT = 200000;
   localparam longint CYCLE_LIMIT = 20000000;
   localparam int ERROR_LIMIT = 20;
   localparam int BENCH_SEGMENT = 1280;
   localparam int DWELL_POINTS [6] = '{0, 1, 3, 40, 400, 1200};
+  localparam int HOLD_DROP_EDGES [6] = '{-1, 0, 1, 2, 4, 6};
+  localparam int HELD_OFF_EDGES [3] = '{1, 4, 8};
+  localparam int HELD_OFF_STROBE_OFFSETS [5] = '{-8, -4, -2, 0, 2};
 
   localparam int SAMPLE_DEPTH = 1 << 20;
   localparam int FIRMWARE_DEPTH = 1 << 16;
@@ -373,6 +380,7 @@ module amble_dlm_tb;
   bit ack_previous = 1'b0;
   bit request_previous = 1'b0;
   logic [31:0] rdata_previous = '0;
+  longint ack_rise_cycle = 0;
 
   always @(posedge clk_reg) begin
     if (!rst_core_n) core_reset_edges++;
@@ -394,6 +402,7 @@ module amble_dlm_tb;
       if (reg_ack && core_reset_edges >= 3)
         fail($sformatf("reg_ack high %0d clk_reg cycles into a core reset", core_reset_edges));
     end
+    if (reg_ack && !ack_previous) ack_rise_cycle = reg_cycle;
     ack_previous = reg_ack;
     request_previous = reg_req;
     rdata_previous = reg_rdata;
@@ -787,6 +796,398 @@ module amble_dlm_tb;
     end
   endtask
 
+  // read whose reg_ack edge is counted from the clk_reg edge before the launch
+  task automatic counted_read(logic [11:0] address, bit immediate, output logic [31:0] data, output int edges,
+                              output bit acknowledged);
+    realtime ack_time;
+    longint launch_cycle;
+    if (!immediate) begin
+      @(posedge clk_reg);
+      #1;
+    end
+    launch_cycle = reg_cycle;
+    register_transfer(1'b0, address, '0, 1'b1, data, acknowledged, ack_time);
+    edges = int'(ack_rise_cycle - launch_cycle);
+  endtask
+
+  // the transfers after a reset case, each acknowledged with its own data
+  // the ID read is raised at once and only bounded below, because the port may still hold it
+  task automatic expect_clean_port(string name, bit immediate);
+    logic [31:0] data;
+    logic [31:0] value;
+    int edges;
+    bit acknowledged;
+
+    counted_read(ADDRESS_ID, immediate, data, edges, acknowledged);
+    if (!acknowledged || data != ID_VALUE)
+      fail($sformatf("%s: next read of ID gave %08h", name, data));
+    else if (edges < ACK_EDGE_FIRST)
+      fail($sformatf("%s: next read of ID acknowledged at clk_reg edge %0d, before edge %0d", name, edges,
+                     ACK_EDGE_FIRST));
+
+    value = $urandom;
+    if (value == ID_VALUE) value = ~value;
+    write_register(ADDRESS_COEF_LOW, value);
+    expect_register(ADDRESS_COEF_LOW, value, name);
+
+    // an idle port, so the transfer follows the interface's edge table
+    repeat (6) @(posedge clk_reg);
+    counted_read(ADDRESS_ID, 1'b0, data, edges, acknowledged);
+    if (!acknowledged || data != ID_VALUE)
+      fail($sformatf("%s: read of ID on an idle port gave %08h", name, data));
+    else if (edges < ACK_EDGE_FIRST || edges > ACK_EDGE_LAST)
+      fail($sformatf("%s: reg_ack of a read on an idle port at clk_reg edge %0d, expected %0d to %0d", name, edges,
+                     ACK_EDGE_FIRST, ACK_EDGE_LAST));
+  endtask
+
+  function automatic string verdict(int errors_before);
+    return errors == errors_before ? "pass" : "FAIL";
+  endfunction
+
+  // rst_core_n while reg_ack is up
+  // drop_edge is the clk_reg edge after the release at which reg_req falls, 0 holds it to the repeat's reg_ack
+  // and -1 drops it inside the reset
+  task automatic core_reset_under_ack(bit write, int drop_edge);
+    string name;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit repeated;
+    bit acknowledged;
+    int waited;
+    int edges;
+    realtime assert_time;
+
+    name = $sformatf("core reset under reg_ack of a %s, reg_req %s", write ? string'("write") : string'("read"),
+                     drop_edge < 0 ? string'("dropped inside the reset") : drop_edge == 0 ?
+                     string'("held to the repeat's reg_ack") :
+                     $sformatf("held %0d edges past the release", drop_edge));
+    address = write ? ADDRESS_COEF_LOW : ADDRESS_DWELL;
+    value = write ? $urandom : 32'($urandom_range(5, 255));
+    if (value == ID_VALUE) value = ~value;
+    if (!write) write_register(ADDRESS_DWELL, value);
+
+    // the read data register holds ID, so a stray acknowledge shows in the data
+    read_register(ADDRESS_ID, data);
+
+    @(posedge clk_reg);
+    #2;
+    reg_addr = address;
+    reg_we = write;
+    reg_wdata = write ? value : $urandom;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      #2;
+      waited++;
+    end while (!reg_ack && waited < ACK_TIMEOUT);
+    if (!reg_ack) fail($sformatf("%s: no reg_ack before the reset", name));
+    else if (!write && reg_rdata != value)
+      fail($sformatf("%s: read before the reset returned %08h, expected %08h", name, reg_rdata, value));
+
+    #($urandom_range(0, 45000) / 1000.0);
+    assert_time = $realtime;
+    rst_core_n = 1'b0;
+    note_core_reset();
+    if (drop_edge < 0) begin
+      repeat (2) @(posedge clk_reg);
+      #2;
+      reg_req = 1'b0;
+    end
+    #(assert_time + RESET_LENGTH_NS - $realtime);
+    rst_core_n = 1'b1;
+
+    // reg_req is high at the first edge after the release, so the access is performed again
+    repeated = 1'b0;
+    waited = 0;
+    while (drop_edge >= 0) begin
+      @(posedge clk_reg);
+      #2;
+      waited++;
+      if (reg_ack && !repeated) begin
+        repeated = 1'b1;
+        data = reg_rdata;
+      end
+      if (waited == drop_edge || (drop_edge == 0 && repeated)) break;
+      if (waited == ACK_TIMEOUT) begin
+        fail($sformatf("%s: the repeat gave no reg_ack", name));
+        break;
+      end
+    end
+    reg_req = 1'b0;
+    if (repeated && !write && data != DWELL_RESET)
+      fail($sformatf("%s: repeated read returned %08h, expected the reset value %08h", name, data, DWELL_RESET));
+    waited = 0;
+    while (reg_ack && waited < ACK_TIMEOUT) begin
+      @(posedge clk_reg);
+      #2;
+      waited++;
+    end
+
+    // the next request waits for the repeat, so its reg_ack and data are its own
+    counted_read(write ? ADDRESS_COEF_LOW : ADDRESS_ID, 1'b0, data, edges, acknowledged);
+    expected = !write ? ID_VALUE : drop_edge < 0 ? 32'd0 : value;
+    if (!acknowledged || data != expected)
+      fail($sformatf("%s: next read of 0x%03h gave %08h, expected %08h", name, write ? ADDRESS_COEF_LOW : ADDRESS_ID,
+                     data, expected));
+    else if (edges < ACK_EDGE_FIRST)
+      fail($sformatf("%s: next read acknowledged at clk_reg edge %0d, before edge %0d", name, edges, ACK_EDGE_FIRST));
+    expect_register(ADDRESS_DWELL, DWELL_RESET, name);
+
+    expect_clean_port(name, 1'b0);
+    enable_monitor(name);
+  endtask
+
+  // a requester that the port reset does not reach keeps reg_req high through it
+  task automatic port_reset_held_request(bit write, int offset);
+    string name;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    longint release_cycle;
+    int waited;
+    int edges;
+
+    name = $sformatf("port reset at edge %0d of a %s, reg_req held through it", offset,
+                     write ? string'("write") : string'("read"));
+    old_value = $urandom | 32'h1;
+    new_value = old_value ^ ($urandom | 32'h100);
+    write_register(ADDRESS_COEF_LOW, old_value);
+    read_register(ADDRESS_ID, data);
+
+    @(posedge clk_reg);
+    #2;
+    reg_addr = ADDRESS_COEF_LOW;
+    reg_we = write;
+    reg_wdata = new_value;
+    reg_req = 1'b1;
+    repeat (offset) @(posedge clk_reg);
+    #($urandom_range(2000, 47000) / 1000.0);
+    rst_reg_n = 1'b0;
+    #(RESET_LENGTH_NS);
+    rst_reg_n = 1'b1;
+    release_cycle = reg_cycle;
+
+    // level sampling takes the request again after the release
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      #2;
+      waited++;
+    end while (!reg_ack && waited < ACK_TIMEOUT);
+    if (!reg_ack) begin
+      fail($sformatf("%s: no reg_ack after the release", name));
+    end else begin
+      edges = int'(reg_cycle - release_cycle);
+      if (edges < ACK_EDGE_FIRST)
+        fail($sformatf("%s: reg_ack at clk_reg edge %0d after the release, before edge %0d", name, edges,
+                       ACK_EDGE_FIRST));
+      if (!write && reg_rdata != old_value)
+        fail($sformatf("%s: read after the release returned %08h, expected %08h", name, reg_rdata, old_value));
+    end
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack && waited < ACK_TIMEOUT) begin
+      @(posedge clk_reg);
+      #2;
+      waited++;
+    end
+
+    // a write is performed after the release with its own data, perhaps for the second time
+    expect_register(ADDRESS_COEF_LOW, write ? new_value : old_value, name);
+    expect_clean_port(name, 1'b0);
+  endtask
+
+  // COEF[k] write cut by the port reset, placed in clk_core cycles from the launch
+  task automatic coef_write_port_reset(int delay_cycles);
+    string name;
+    logic [31:0] low;
+    logic [31:0] data;
+    logic [11:0] address;
+
+    name = $sformatf("port reset %0d clk_core cycles into a COEF write", delay_cycles);
+    low = $urandom;
+    if (low == ID_VALUE) low = ~low;
+    write_register(ADDRESS_COEF_LOW, low);
+    expect_register(ADDRESS_COEF_LOW, low, name);
+
+    // the read data register now holds COEF_LOW, which a stray acknowledge would return
+    address = ADDRESS_COEF + 12'($urandom_range(0, 255));
+    @(posedge clk_reg);
+    #2;
+    reg_addr = address;
+    reg_we = 1'b1;
+    reg_wdata = $urandom;
+    reg_req = 1'b1;
+    fork
+      begin
+        #(delay_cycles * core_period_ns);
+        rst_reg_n = 1'b0;
+        #(RESET_LENGTH_NS);
+        rst_reg_n = 1'b1;
+      end
+      begin
+        do begin
+          @(posedge clk_reg);
+          #2;
+        end while (rst_reg_n && !reg_ack);
+        reg_req = 1'b0;
+      end
+    join
+
+    // next request raised in the cycle of the release
+    expect_clean_port(name, 1'b1);
+    expect_register(address, 32'd0, name);
+  endtask
+
+  // FIT_REF write held off by a dwell end and cut by the port reset
+  // the reset falls edge_offset clk_reg edges after the launch, or with near_strobe set
+  // strobe_offset clk_core cycles from the strobe that the last dwell's latency predicts
+  task automatic held_off_write_port_reset(bit near_strobe, int edge_offset, int strobe_offset);
+    string name;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] early_data;
+    longint strobe_cycle;
+    bit acknowledged;
+    int first;
+    int waited;
+
+    name = near_strobe ? $sformatf("port reset %0d clk_core cycles from the strobe under a held-off write",
+                                   strobe_offset) :
+                         $sformatf("port reset at edge %0d of a held-off write", edge_offset);
+    old_value = 32'($urandom_range(0, 8191));
+    new_value = old_value ^ 32'($urandom_range(1, 8191));
+    write_register(ADDRESS_FIT_REF, old_value);
+
+    first = latency_count;
+    segment_plan.push_back(1'b0);
+    wait (dwell_ends.size() > 0);
+    strobe_cycle = dwell_ends[0] + longint'(latency_last);
+    repeat (100) @(posedge clk_core);
+    read_register(ADDRESS_STATE, data);
+    if (!data[1]) fail($sformatf("%s: STATE reads %08h, no dwell end in flight to hold the write off", name, data));
+
+    @(posedge clk_reg);
+    #2;
+    reg_addr = ADDRESS_FIT_REF;
+    reg_we = 1'b1;
+    reg_wdata = new_value;
+    reg_req = 1'b1;
+    acknowledged = 1'b0;
+    fork
+      begin
+        if (near_strobe) begin
+          while (core_cycle < strobe_cycle + longint'(strobe_offset)) @(posedge clk_core);
+          #($urandom_range(500, 6500) / 1000.0);
+        end else begin
+          repeat (edge_offset) @(posedge clk_reg);
+          #($urandom_range(2000, 47000) / 1000.0);
+        end
+        rst_reg_n = 1'b0;
+        #(RESET_LENGTH_NS);
+        rst_reg_n = 1'b1;
+      end
+      begin
+        waited = 0;
+        forever begin
+          @(posedge clk_reg);
+          #2;
+          waited++;
+          if (!rst_reg_n) break;
+          if (reg_ack) begin
+            acknowledged = 1'b1;
+            break;
+          end
+          if (waited == ACK_TIMEOUT) begin
+            fail($sformatf("%s: no reg_ack and no reset within %0d clk_reg cycles", name, ACK_TIMEOUT));
+            break;
+          end
+        end
+        reg_req = 1'b0;
+      end
+    join
+    if (acknowledged && !near_strobe) fail($sformatf("%s: write acknowledged while a dwell end was in flight", name));
+
+    expect_clean_port(name, 1'b1);
+    read_register(ADDRESS_FIT_REF, early_data);
+    wait_tracked_dwells(first + 1, name);
+    read_register(ADDRESS_FIT_REF, data);
+
+    $display("resets: %s: %s", name, acknowledged ? string'("acknowledged") :
+             data == new_value ? string'("performed") : string'("dropped"));
+
+    // a write is performed whole or not at all, and one cut mid-flight falls under the hold-off and is dropped
+    if (acknowledged) begin
+      if (early_data != new_value || data != new_value)
+        fail($sformatf("%s: acknowledged write, FIT_REF reads %08h then %08h, expected %08h", name, early_data, data,
+                       new_value));
+    end else if (!near_strobe) begin
+      if (early_data != old_value || data != old_value)
+        fail($sformatf("%s: dropped write, FIT_REF reads %08h then %08h, expected %08h", name, early_data, data,
+                       old_value));
+    end else if ((early_data != old_value && early_data != new_value) || (data != old_value && data != new_value) ||
+                 (early_data == new_value && data != new_value)) begin
+      fail($sformatf("%s: FIT_REF reads %08h then %08h, expected %08h or %08h", name, early_data, data, old_value,
+                     new_value));
+    end
+  endtask
+
+  // register-port reset cases
+  task automatic port_reset_cases();
+    int errors_before;
+    int placements;
+
+    errors_before = errors;
+    placements = 0;
+    for (int write = 0; write <= 1; write++) begin
+      foreach (HOLD_DROP_EDGES[n]) begin
+        core_reset_under_ack(write[0], HOLD_DROP_EDGES[n]);
+        placements++;
+      end
+    end
+    expect_dwell_end("after core resets under reg_ack");
+    $display("resets: core reset under reg_ack with reg_req held, %0d placements, %s", placements,
+             verdict(errors_before));
+
+    errors_before = errors;
+    placements = 0;
+    for (int offset = 0; offset <= 9; offset++) begin
+      port_reset_held_request(1'b1, offset);
+      if (offset % 2 == 1) port_reset_held_request(1'b0, offset);
+      placements += 1 + offset % 2;
+    end
+    $display("resets: port reset with reg_req held through it, %0d placements, %s", placements,
+             verdict(errors_before));
+
+    errors_before = errors;
+    placements = 0;
+    for (int delay = 8; delay <= 64; delay += 2) begin
+      coef_write_port_reset(delay);
+      placements++;
+    end
+    $display("resets: port reset under a COEF write, %0d placements, %s", placements, verdict(errors_before));
+
+    // held off by a dwell end, at a steady spacing so that the strobe can be predicted
+    errors_before = errors;
+    placements = 0;
+    steady_spacing = 1'b1;
+    expect_dwell_end("before held-off writes");
+    foreach (HELD_OFF_EDGES[n]) begin
+      held_off_write_port_reset(1'b0, HELD_OFF_EDGES[n], 0);
+      placements++;
+    end
+    foreach (HELD_OFF_STROBE_OFFSETS[n]) begin
+      held_off_write_port_reset(1'b1, 0, HELD_OFF_STROBE_OFFSETS[n]);
+      placements++;
+    end
+    steady_spacing = 1'b0;
+    $display("resets: port reset under a held-off write, %0d placements, %s", placements, verdict(errors_before));
+  endtask
+
   // windows w and w + 4 share a segment, and only segments 0 and 1 are visited
   function automatic logic [31:0] window_word(int window, int pass);
     int segment;
@@ -1019,6 +1420,7 @@ module amble_dlm_tb;
     expect_dwell_end("after dwell-end resets");
     steady_spacing = 1'b0;
     $display("resets: %0d scenarios", scenarios);
+    port_reset_cases();
 
     window_table_pass(0);
     window_table_pass(1);
