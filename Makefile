@@ -22,17 +22,17 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 # settings that each stage reads
 COMMON_VARS := DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS NUM_CORES
-FLOORPLAN_VARS := $(COMMON_VARS) SDC_FILE REMOVE_ABC_BUFFERS PLACE_SITE CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN
+FLOORPLAN_VARS := $(COMMON_VARS) SDC_FILE REMOVE_ABC_BUFFERS PLACE_SITE CORE_UTILIZATION DIE_ASPECT_RATIO DIE_WIDTH DIE_HEIGHT CORE_MARGIN
 MACROS_VARS := $(COMMON_VARS) MACRO_PLACE_HALO MACRO_CHANNEL NORTH_BAND_SHARE
 PINS_VARS := $(COMMON_VARS) MACRO_PLACE_HALO
 GRID_VARS := $(COMMON_VARS) MACRO_PLACE_HALO $(filter GRID_%,$(.VARIABLES))
 GLOBAL_PLACE_VARS := $(COMMON_VARS) SDC_FILE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS
 SCAN_CHAINS_VARS := $(COMMON_VARS) SCAN_CHAINS SCAN_STRIP_HEIGHT
-REPAIR_VARS := $(GLOBAL_PLACE_VARS) SETUP_SLACK_MARGIN TNS_END_PERCENT
+REPAIR_VARS := $(GLOBAL_PLACE_VARS) SETUP_SLACK_MARGIN TNS_END_PERCENT MEMORY_OUTPUT_REACH
 PLACE_CHECKS_VARS := $(COMMON_VARS) SDC_FILE
-CTS_VARS := $(REPAIR_VARS) CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_BAND_GATE_OFFSET CTS_BAND_BUFFER CTS_GATE_CLONE_SPAN CTS_GATE_CLONE_MIN CTS_INSERTION_TARGET HOLD_SLACK_MARGIN
+CTS_VARS := $(REPAIR_VARS) CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_BAND_GATE_OFFSET CTS_BAND_BUFFER CTS_GATE_CLONE_SPAN CTS_GATE_CLONE_MIN CTS_GATE_SLEW CTS_SINK_SLEW CTS_SINK_BUFFER CTS_INSERTION_TARGET HOLD_SLACK_MARGIN
 SHIFT_VARS := $(COMMON_VARS) SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-GLOBAL_ROUTE_VARS := $(REPAIR_VARS) HOLD_SLACK_MARGIN ANTENNA_CELL ANTENNA_RATIO_MARGIN
+GLOBAL_ROUTE_VARS := $(REPAIR_VARS) HOLD_SLACK_MARGIN GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_SETUP_MARGIN ANTENNA_CELL ANTENNA_RATIO_MARGIN
 ROUTE_VARS := $(COMMON_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION ANTENNA_CELL \
   ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS FILL_CELLS
 
@@ -103,7 +103,7 @@ floorplan: $(FLOW_BUILD)/2_4_grid.odb
 
 # global placement, scan chains, repair and detailed placement
 $(STAMPS)/global_place: $(FLOW_BUILD)/2_4_grid.odb FORCE
-	$(call stamp,$< flow/open.tcl flow/global_place.tcl $(CONSTRAINTS),$(GLOBAL_PLACE_VARS))
+	$(call stamp,$< flow/open.tcl flow/wire_rc.tcl flow/global_place.tcl $(CONSTRAINTS),$(GLOBAL_PLACE_VARS))
 
 $(FLOW_BUILD)/3_1_global_place.odb: $(STAMPS)/global_place
 	$(call openroad_stage,global_place)
@@ -115,7 +115,7 @@ $(FLOW_BUILD)/3_2_scan_chains.odb: $(STAMPS)/scan_chains
 	$(call openroad_stage,scan_chains)
 
 $(STAMPS)/repair: $(FLOW_BUILD)/3_2_scan_chains.odb FORCE
-	$(call stamp,$< flow/open.tcl flow/repair.tcl $(CONSTRAINTS),$(REPAIR_VARS))
+	$(call stamp,$< flow/open.tcl flow/wire_rc.tcl flow/repair.tcl $(CONSTRAINTS),$(REPAIR_VARS))
 
 $(FLOW_BUILD)/3_3_place.odb: $(STAMPS)/repair
 	$(call openroad_stage,repair)
@@ -124,13 +124,13 @@ place: $(FLOW_BUILD)/3_3_place.odb
 
 # clock tree, with setup and hold repair in func
 $(STAMPS)/cts: $(FLOW_BUILD)/3_3_place.odb FORCE
-	$(call stamp,$< flow/open.tcl flow/cts.tcl $(CONSTRAINTS),$(CTS_VARS))
+	$(call stamp,$< flow/open.tcl flow/wire_rc.tcl flow/cts.tcl $(CONSTRAINTS),$(CTS_VARS))
 
 $(FLOW_BUILD)/4_1_cts.odb: $(STAMPS)/cts
 	$(call openroad_stage,cts)
 
 $(STAMPS)/shift: $(FLOW_BUILD)/4_1_cts.odb FORCE
-	$(call stamp,$< flow/open.tcl flow/shift.tcl $(CONSTRAINTS),$(SHIFT_VARS))
+	$(call stamp,$< flow/open.tcl flow/wire_rc.tcl flow/shift.tcl $(CONSTRAINTS),$(SHIFT_VARS))
 
 $(FLOW_BUILD)/4_2_shift.odb: $(STAMPS)/shift
 	$(call openroad_stage,shift)
@@ -139,7 +139,7 @@ cts: $(FLOW_BUILD)/4_2_shift.odb
 
 # global route with repair on its parasitics, then detailed route, antennas and fill
 $(STAMPS)/global_route: $(FLOW_BUILD)/4_2_shift.odb FORCE
-	$(call stamp,$< flow/open.tcl flow/global_route.tcl $(CONSTRAINTS),$(GLOBAL_ROUTE_VARS))
+	$(call stamp,$< flow/open.tcl flow/wire_rc.tcl flow/global_route.tcl $(CONSTRAINTS),$(GLOBAL_ROUTE_VARS))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(STAMPS)/global_route
 	$(call openroad_stage,global_route)
@@ -155,19 +155,19 @@ route: $(FLOW_BUILD)/5_2_route.odb
 
 # repair on the extracted routed database and a new route, unless ECO=0
 ECO ?= 1
-export ECO_CLOCK_BUFFER ?= sg13g2_buf_16
-export ECO_GATE_SLEW ?= 0.3
 export ECO_SLEW_MARGIN ?= 10
 export ECO_CAP_MARGIN ?= 20
 export ECO_SETUP_MARGIN ?= 0.1
+export ECO_NEIGHBOUR_REACH ?= 3.0
+export ECO_ROUTE ?= full
 FINAL_SOURCE := $(if $(filter 1,$(ECO)),6_1_eco.odb,5_2_route.odb)
 export FINAL_SOURCE
 ECO_VARS := $(COMMON_VARS) SDC_FILE SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN \
   HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_RATIO_MARGIN FILL_CELLS RCX_RULES \
-  ECO_CLOCK_BUFFER ECO_GATE_SLEW ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ANTENNA_ROUNDS
+  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_NEIGHBOUR_REACH ECO_ROUTE ANTENNA_ROUNDS
 
 $(STAMPS)/eco: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< flow/open.tcl flow/eco.tcl $(CONSTRAINTS),$(ECO_VARS))
+	$(call stamp,$< flow/open.tcl flow/wire_rc.tcl flow/eco.tcl $(CONSTRAINTS),$(ECO_VARS))
 
 $(FLOW_BUILD)/6_1_eco.odb: $(STAMPS)/eco
 	$(call openroad_stage,eco)
@@ -265,7 +265,7 @@ CHECK_SDC_func := constraints/amble_dlm.sdc
 CHECK_SDC_shift := constraints/amble_dlm_shift.sdc
 
 $(STAMPS)/place_checks: $(FLOW_BUILD)/3_3_place.odb FORCE
-	$(call stamp,$< flow/open.tcl flow/place_checks.tcl $(CONSTRAINTS),$(PLACE_CHECKS_VARS))
+	$(call stamp,$< flow/open.tcl flow/wire_rc.tcl flow/place_checks.tcl $(CONSTRAINTS),$(PLACE_CHECKS_VARS))
 
 $(FLOW_BUILD)/reports/place_checks_%.pass: $(STAMPS)/place_checks
 	@echo "checks $*"

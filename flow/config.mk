@@ -38,8 +38,11 @@ export SYNTH_CLOCK_GATE_MIN_FLOPS ?= 8
 export NUM_CORES = 8
 
 # floorplan
+# the outline is fixed from RTL freeze on: 54% starting utilization gave the frozen netlist this 3:2 die
 export CORE_UTILIZATION = 54
 export DIE_ASPECT_RATIO = 1.5
+export DIE_WIDTH = 2092.245
+export DIE_HEIGHT = 1394.83
 export CORE_MARGIN = 10.0
 export PLACE_SITE = CoreSite
 
@@ -64,6 +67,8 @@ export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.1
 export PLACE_DENSITY = 0.62
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
+# a memory output whose loads lie further than this from the pin gets a buffer at the pin
+export MEMORY_OUTPUT_REACH = 150.0
 
 # scan
 export SCAN_CHAINS = 8
@@ -76,10 +81,21 @@ export CTS_BAND_GATE_OFFSET = 20.0
 export CTS_BAND_BUFFER = sg13g2_buf_16
 export CTS_GATE_CLONE_SPAN = 600.0
 export CTS_GATE_CLONE_MIN = 32
+# a clock gate whose output edge is slower than this at the slow corner gets a buffer beside it
+export CTS_GATE_SLEW = 0.3
+# a register clock pin slower than this at the slow corner gets a buffer beside it, since sign-off allows 150 ps at the typical corner
+export CTS_SINK_SLEW = 0.18
+export CTS_SINK_BUFFER = sg13g2_buf_8
 # insertion delay that the tree stage aims at on placement parasitics, under the specification's 2.7 ns, since extraction and repair move it
 export CTS_INSERTION_TARGET = 2.6
 export HOLD_SLACK_MARGIN = 0.03
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/amble_dlm_shift.sdc
+
+# repair on the global routes
+# the fitted wire estimate still reads the worst paths about 0.25 ns short of extraction (run r15), and 0.3 ns of setup margin covers 32 of the 50 worst
+export GRT_SLEW_MARGIN = 10
+export GRT_CAP_MARGIN = 20
+export GRT_SETUP_MARGIN = 0.3
 
 # routing
 export ANTENNA_CELL = sg13g2_antennanp

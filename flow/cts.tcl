@@ -3,6 +3,7 @@ read_db $build/3_3_place.odb
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
@@ -504,10 +505,113 @@ puts "cts: $cap_removed balancing buffers removed above $cap_gates gates whose l
 estimate_parasitics -placement
 report_clock_latency -scene slow > $build/reports/4_cts_latency.rpt
 
+# clock gate outputs
+# a gate drives its tree's first buffer over whatever wire the builder left, so a buffer goes beside every gate whose output edge is slow
+set clock_buffer $::env(CTS_BAND_BUFFER)
+set gate_count 0
+foreach gate [get_cells -filter "ref_name =~ sg13g2_slgcp_*"] {
+  set output [get_pins [get_full_name $gate]/GCLK]
+  if {[get_property $output slew_max] < $::env(CTS_GATE_SLEW)} continue
+  set location [[$block findInst [get_full_name $gate]] getLocation]
+  insert_buffer -net [get_nets -of_objects $output] -buffer_cell $clock_buffer -buffer_name gate_output_buffer \
+    -net_name gate_output_net -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+  incr gate_count
+}
+puts "cts: buffers behind $gate_count clock gates"
+
+# clock nets over the fanout limit
+# the builder leaves the roots of some small trees and the nets that the memories joined with more than eight loads
+# their loads are halved across the longer side of their spread until each group has at most eight, and each group gets a buffer at its centre
+proc split_loads {entries} {
+  if {[llength $entries] <= 8} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set entries {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [$iterm getBBox]
+    lappend entries [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  if {[llength $entries] > 8} {
+    lappend split_nets [list [$net getName] $entries]
+  }
+}
+set split_buffers 0
+foreach entry $split_nets {
+  lassign $entry name entries
+  foreach group [split_loads $entries] {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      lassign $load x y pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [get_pins $pin]
+    }
+    insert_buffer -load_pins $pins -buffer_cell $clock_buffer -buffer_name fanout_split_buffer -net_name fanout_split_net \
+      -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+    incr split_buffers
+  }
+}
+puts "cts: [llength $split_nets] clock nets over the fanout limit split behind $split_buffers buffers"
+detailed_placement
+estimate_parasitics -placement
+
+# slow clock pins
+# a register that the builder hung on a distant leaf, such as the band gates' enable flops beside the pin, gets a buffer of its own beside it
+set slow_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < $::env(CTS_SINK_SLEW)} continue
+  dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set sink_buffers 0
+dict for {net pins} $slow_pins {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  insert_buffer -load_pins $pins -buffer_cell $::env(CTS_SINK_BUFFER) -buffer_name sink_buffer -net_name sink_net \
+    -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+  incr sink_buffers
+}
+puts "cts: $sink_buffers buffers beside clock pins slower than $::env(CTS_SINK_SLEW) ns"
+detailed_placement
+estimate_parasitics -placement
+
+# clock slew at every register and memory clock pin, slow corner
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "cts: worst clock pin slew %.3f ns at %s" $worst_slew $worst_pin]
+
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  -match_cell_footprint
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+  -match_cell_footprint -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

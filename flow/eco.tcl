@@ -3,6 +3,7 @@ source flow/parasitics.tcl
 read_db $build/5_2_route.odb
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
@@ -21,67 +22,21 @@ foreach corner {slow fast} {
     [sta::total_negative_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
 }
 
+# every cell's master and place before the repair, to find what the repair touched
 remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
 global_route -start_incremental
 
-# clock gate outputs
-# a gate drives its tree's root buffer over whatever wire the builder left, up to 0.2 pF (1 ns through an sg13g2_slgcp_1), so a buffer goes beside every gate whose output is slow
-set clock_buffer $::env(ECO_CLOCK_BUFFER)
-set gate_count 0
-foreach gate [get_cells -filter "ref_name =~ sg13g2_slgcp_*"] {
-  set output [get_pins [get_full_name $gate]/GCLK]
-  if {[get_property $output slew_max] < $::env(ECO_GATE_SLEW)} continue
-  set location [[[ord::get_db_block] findInst [get_full_name $gate]] getLocation]
-  insert_buffer -net [get_nets -of_objects $output] -buffer_cell $clock_buffer \
-    -buffer_name eco_gate_buffer -net_name eco_gate_net -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
-  incr gate_count
-}
-puts "eco: buffers behind $gate_count clock gates"
-
-# clock buffers over the fanout limit
-# some roots of small trees drive up to 32 loads, so the loads of such a net go in groups of at most eight, ordered by place, each group behind a buffer at its centre
-set split_count 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-  set keyed {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    lappend keyed [list [expr {$x + $y}] $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-  }
-  if {[llength $keyed] <= 8} continue
-  set ordered [lsort -integer -index 0 $keyed]
-  for {set first 0} {$first < [llength $ordered]} {incr first 8} {
-    set group [lrange $ordered $first [expr {$first + 7}]]
-    set sum_x 0
-    set sum_y 0
-    set pins {}
-    foreach entry $group {
-      lassign $entry key x y pin
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      lappend pins $pin
-    }
-    insert_buffer -load_pins $pins -buffer_cell $clock_buffer -buffer_name eco_split_buffer -net_name eco_split_net \
-      -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
-  }
-  incr split_count
-}
-puts "eco: $split_count clock nets split for fanout"
-
-# port buffers
-# timing repair after placement took out most of the port buffers that placement put in, so every port gets one again
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
-detailed_placement
-
-# the new route runs longer than the old one on some nets, so slew, capacitance and setup keep a margin here (the first full reroute gave back 0.64 ns that the repair had won on the old wires)
-# buffers are never removed, since the removal took out the port buffers that placement put in
+# slew, capacitance and setup keep a margin, since a rerouted net can run longer than the wire it replaces
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -skip_buffer_removal
 
 # scan links
-# scan_en is freed and test_mode set, with the clock mux's clk_core input timed, so that the register domain runs on clk_core as in shift and the chain links into and out of it get the hold repair that shift needs; hold does not depend on the period
+# scan_en is freed and test_mode set, with the clock mux's clk_core input timed, so that the register domain runs on clk_core as in shift and the chain links into and out of it get their hold repair on the extracted wires; hold does not depend on the period
 set clock_mux [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*" *clock_mux*]
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
@@ -90,26 +45,131 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 set_disable_timing -from A1 -to X $clock_mux
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
 
-# every wire is taken up and the whole design routed again on the guides
-# an incremental route over the old wires reached 522,343 violations and was not converging, since the router lays every net that has a guide again, and the old wires of its off-grid memory and port access cannot be read back (DRT-1010)
-set count 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr count
+# only new and resized cells move
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    incr changed
   }
 }
-puts "eco: $count nets rerouted"
-global_route -end_incremental -congestion_report_file $build/reports/6_1_eco_congestion.rpt
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $build/reports/6_1_eco_drc.rpt -verbose 1
-set round 0
-while {[check_antennas] && $round < $::env(ANTENNA_ROUNDS)} {
-  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+# nets to route again
+# ECO_ROUTE incremental takes up only the nets of new, resized or moved cells, of the cells beside them and of the memories and ports, and every other net keeps its wires and loses its guides, so that the router leaves it as it is
+# on this design that route stalled at 4 to 27 shorts against the kept wires (run r16), so the default, full, takes up every wire and routes the whole design again on its guides
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+# the router cannot read back its own off-grid access wires to the memory pins and the ports (DRT-1010), so every net on a memory or a port is routed again too
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    dict set touched [$net getName] 1
+  }
+}
+
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend moved $inst
+  }
+}
+
+# the pins of the cells around a changed cell are routed again too, since their old wires would box in the changed cell's pin access
+set step [ord::microns_to_dbu 10.0]
+set reach [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_REACH)]
+set cells_by_tile [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend cells_by_tile "[expr {[$box xMin] / $step}] [expr {[$box yMin] / $step}]" $inst
+}
+set neighbours 0
+foreach inst $moved {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set tile_x [expr {$x0 / $step - 1}]} {$tile_x <= $x1 / $step} {incr tile_x} {
+    for {set tile_y [expr {$y0 / $step - 1}]} {$tile_y <= $y1 / $step} {incr tile_y} {
+      if {![dict exists $cells_by_tile "$tile_x $tile_y"]} continue
+      foreach other [dict get $cells_by_tile "$tile_x $tile_y"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] 1
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+
+if {[llength $moved] == 0} {
+  set touched [dict create]
+} elseif {$::env(ECO_ROUTE) eq "full"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $build/reports/6_1_eco_congestion.rpt
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+  }
+}
+puts "eco: $changed cells new or resized, [llength $moved] changed in place, $neighbours nets beside a changed cell, [dict size $touched] of [llength [$block getNets]] nets routed again ($::env(ECO_ROUTE))"
+
+if {[dict size $touched] > 0} {
   detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $build/reports/6_1_eco_drc.rpt -verbose 1
-  incr round
+  set round 0
+  while {[check_antennas] && $round < $::env(ANTENNA_ROUNDS)} {
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $build/reports/6_1_eco_drc.rpt -verbose 1
+    incr round
+  }
 }
 check_antennas -report_file $build/reports/6_1_eco_antennas.rpt
 filler_placement $::env(FILL_CELLS)

@@ -32,30 +32,22 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+# the outline is fixed at RTL freeze, so a netlist change or an ECO's cells never move it
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 
-# the die is ratio * height wide, and the core sits inside it by the margin on every side
-# the core is snapped to whole sites and rows, and the die grows until the snapped core holds the target
+# the core sits inside the die by the margin on every side, snapped to whole sites and rows
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
 }
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set ratio $::env(DIE_ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
-set b [expr {-2.0 * $margin * ($ratio + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {floor((-$b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio) * 100.0) / 100.0}]
 set core_x0 [expr {ceil($margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($margin / $row_height) * $row_height}]
-while {1} {
-  set die_width [expr {$ratio * $die_height}]
-  set core_x1 [expr {$core_x0 + floor(($die_width - $margin - $core_x0) / $site_width) * $site_width}]
-  set core_y1 [expr {$core_y0 + floor(($die_height - $margin - $core_y0) / $row_height) * $row_height}]
-  if {($core_x1 - $core_x0) * ($core_y1 - $core_y0) >= $core_area} break
-  set die_height [expr {$die_height + 0.01}]
-}
+set core_x1 [expr {$core_x0 + floor(($die_width - $margin - $core_x0) / $site_width) * $site_width}]
+set core_y1 [expr {$core_y0 + floor(($die_height - $margin - $core_y0) / $row_height) * $row_height}]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
@@ -72,7 +64,12 @@ set core [$block getCoreArea]
 set core_rect_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height \
   [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.2f%%" $cell_area $macro_area \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_rect_area}]]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_rect_area}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.2f%%" $cell_area $macro_area $utilization]
+
+# the starting utilization of the frozen netlist is 54%, and a change under freeze may move it by half a point
+if {abs($utilization - $::env(CORE_UTILIZATION)) > 0.5} {
+  puts [format "floorplan: utilization %.2f%% is more than 0.5 points from %s%%" $utilization $::env(CORE_UTILIZATION)]
+}
 
 write_db $build/2_1_floorplan.odb

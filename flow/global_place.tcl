@@ -3,6 +3,7 @@ read_db $build/2_4_grid.odb
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 
 # routing resources seen by the placer
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -2,6 +2,7 @@ source flow/open.tcl
 read_db $build/4_2_shift.odb
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 
 set block [ord::get_db_block]
 
@@ -67,10 +68,11 @@ foreach corner {slow fast} {
     [sta::worst_slack -corner $corner -min]]
 }
 
-repair_design -match_cell_footprint
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  -match_cell_footprint
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+# detailed routing lengthens some nets beyond their guides, so slew, capacitance and setup keep a margin here
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) -match_cell_footprint
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -match_cell_footprint -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -skip_buffer_removal
 
 global_route -start_incremental
 detailed_placement

@@ -14,6 +14,7 @@ foreach line [split $sdc_messages "\n"] {
   }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 estimate_parasitics -placement
 
 # every endpoint is timed, on one clock

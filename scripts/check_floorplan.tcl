@@ -28,6 +28,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 check "outline 3:2" [close_to $ratio 1.5 0.001] [format "die %.2f x %.2f um, ratio %.4f" [microns [$die dx]] [microns [$die dy]] $ratio]
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+check "outline at freeze" [expr {$die_area <= 2918400.0}] [format "die area %.0f um2, at most 2918400" $die_area]
 
 # starting utilization on the floorplan, scan flops in
 set start [odb::read_db [odb::dbDatabase_create] $build/2_4_grid.odb]

@@ -1,3 +1,4 @@
+set figures {}
 foreach database $::env(UTILIZATION_DBS) {
   set block [[[odb::read_db [odb::dbDatabase_create] $database] getChip] getBlock]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -16,6 +17,15 @@ foreach database $::env(UTILIZATION_DBS) {
       incr count
     }
   }
+  set utilization [expr {100.0 * ($cells + $macros) / $core_area}]
+  lappend figures $utilization
   puts [format "%-22s cells %6d %9.0f um2  macros %7.0f um2  core %8.0f um2  utilization %.2f%%" \
-    [file tail $database] $count $cells $macros $core_area [expr {100.0 * ($cells + $macros) / $core_area}]]
+    [file tail $database] $count $cells $macros $core_area $utilization]
+}
+
+# the first database is the floorplan, whose starting utilization stays at 54% within half a point under freeze
+set start [lindex $figures 0]
+if {abs($start - 54.0) > 0.5} {
+  puts [format "utilization: starting figure %.2f%% is more than 0.5 points from 54%%" $start]
+  exit 1
 }

@@ -70,3 +70,8 @@ max = 0
 [[goal]]
 figure = "bench_leveling_latency_cycles"
 max = 2400
+
+# outline at RTL freeze, 54% starting utilization, 2092.25 by 1394.83 um
+[[goal]]
+figure = "die_area_um2"
+max = 2918400
