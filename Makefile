@@ -53,7 +53,7 @@ define openroad_stage
 	echo "$(1) $$((SECONDS - start)) s" | tee -a $(FLOW_BUILD)/reports/runtimes.txt
 endef
 
-.PHONY: synth floorplan place cts global-route route eco final gds views signoff flow-ci check-floorplan utilization clean-flow FORCE
+.PHONY: synth floorplan place cts global-route route eco final gds views power pin-table signoff flow-ci check-floorplan utilization clean-flow FORCE
 FORCE:
 
 # a stage that fails leaves no output behind
@@ -204,8 +204,12 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/objects/klayout.l
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
-# hand-off views: abstract, netlist, parasitics, a timing model for each corner and the constraints of each mode
+# hand-off views: stream, abstract, netlists, parasitics, a timing model for each corner and the constraints of each mode
 VIEWS := $(FLOW_BUILD)/views
+
+$(VIEWS)/amble_dlm.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 $(VIEWS)/amble_dlm.lef: $(FLOW_BUILD)/final.odb flow/views.tcl flow/parasitics.tcl
 	$(call openroad_stage,views)
@@ -220,9 +224,39 @@ $(VIEWS)/amble_dlm_%.sdc: $(VIEWS)/amble_dlm.lef flow/view_sdc.tcl $(CONSTRAINTS
 	@VIEW_MODE=$* VIEW_SDC=$(CHECK_SDC_$*) $(OPENROAD) flow/view_sdc.tcl > $(FLOW_BUILD)/logs/view_sdc_$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/logs/view_sdc_$*.log; exit 1; }
 
-# picture of the routed layout for the run records
-runs/layout.png: $(FLOW_BUILD)/final.gds flow/layout_image.py
-	LAYOUT_GDS=$< LAYOUT_IMAGE=$@ klayout -zz -r flow/layout_image.py
+# the views as the chip reads them, against the routed database and the specification's port budgets
+VIEW_CHECK := $(VIEWS)/check
+VIEW_FIGURES := $(foreach mode,func shift,$(VIEW_CHECK)/sdc_$(mode).tcl \
+  $(foreach corner,slow fast,$(VIEW_CHECK)/routed_$(mode)_$(corner).tcl))
+
+$(VIEW_CHECK)/routed_%.tcl: $(VIEWS)/amble_dlm_func.sdc $(VIEWS)/amble_dlm_shift.sdc scripts/view_check/routed_figures.tcl
+	@echo "routed figures $*"
+	@VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) scripts/view_check/routed_figures.tcl > $(FLOW_BUILD)/logs/routed_figures_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/logs/routed_figures_$*.log; exit 1; }
+
+$(VIEW_CHECK)/sdc_%.tcl: $(VIEWS)/amble_dlm_%.sdc scripts/view_check/view_sdc_read.tcl
+	@echo "standalone constraints $*"
+	@VIEW_MODE=$* $(OPENROAD) scripts/view_check/view_sdc_read.tcl > $(FLOW_BUILD)/logs/view_sdc_read_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/logs/view_sdc_read_$*.log; exit 1; }
+
+$(VIEW_CHECK)/view_check.pass: $(VIEWS)/amble_dlm_slow.lib $(VIEWS)/amble_dlm_fast.lib $(VIEW_FIGURES) \
+  scripts/view_check/view_check.tcl
+	@echo "view check"
+	@rm -f $@
+	@$(OPENROAD) scripts/view_check/view_check.tcl > $(FLOW_BUILD)/logs/view_check.log 2>&1 \
+	  || { grep FAIL $(VIEW_CHECK)/view_check.rpt || tail -n 20 $(FLOW_BUILD)/logs/view_check.log; exit 1; }
+	@tail -n 1 $(VIEW_CHECK)/view_check.rpt
+	@touch $@
+
+# pin table of the integration notes, from the abstract of the run named by RUN
+pin-table: $(VIEWS)/amble_dlm.lef
+	scripts/view_check/pin_table.py $< doc/integration_pins.inc --run $(RUN)
+
+# picture of the final layout for the run records, drawn from the DEF that the final stage writes
+runs/layout.png: $(FLOW_BUILD)/final.odb flow/layout_image.py
+	LAYOUT_DEF=$(FLOW_BUILD)/results/final.def LAYOUT_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" LAYOUT_IMAGE=$@ \
+	  klayout -zz -r flow/layout_image.py
 
 # sign-off: the command, then the project's own measurements; each runs even when an earlier one fails
 CHECKS := $(FLOW_BUILD)/checks
@@ -246,19 +280,29 @@ signoff: gds views
 	CLOCK_DATABASE=$(FLOW_BUILD)/final.odb CLOCK_SPEF=$(VIEWS)/amble_dlm_slow.spef $(OPENROAD) scripts/clock_insertion.tcl \
 	  > $(CHECKS)/clock_insertion.log 2>&1 || failed="$$failed clock_insertion"; \
 	grep "clock_insertion:" $(CHECKS)/clock_insertion.log | tail -n 1; \
-	GATING_NETLIST=$(VIEWS)/amble_dlm.v sta -no_init -exit scripts/gating_share.tcl > $(CHECKS)/gating_share.log 2>&1 \
+	GATING_NETLIST=$(VIEWS)/amble_dlm_sim.v sta -no_init -exit scripts/gating_share.tcl > $(CHECKS)/gating_share.log 2>&1 \
 	  || failed="$$failed gating_share"; \
 	tail -n 1 $(CHECKS)/gating_share.log; \
-	POWER_WORK=$(CHECKS)/power scripts/power/power.sh $(VIEWS)/amble_dlm.v $(VIEWS)/amble_dlm_nominal.spef \
-	  > $(CHECKS)/power.log 2>&1 || failed="$$failed power"; \
+	mkdir -p $(CHECKS)/power; \
+	POWER_WORK=$(CHECKS)/power $(POWER_RUN) > $(CHECKS)/power.log 2>&1 || failed="$$failed power"; \
 	tail -n 3 $(CHECKS)/power.log; \
 	scripts/tm2_spacing.py $(FLOW_BUILD)/final.gds --top $(DESIGN_NAME) > $(CHECKS)/tm2_spacing.log 2>&1 \
 	  || failed="$$failed tm2_spacing"; \
 	tail -n 1 $(CHECKS)/tm2_spacing.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
-views: $(VIEWS)/amble_dlm.lef $(VIEWS)/amble_dlm_slow.lib $(VIEWS)/amble_dlm_fast.lib \
-  $(VIEWS)/amble_dlm_func.sdc $(VIEWS)/amble_dlm_shift.sdc
+views: $(VIEWS)/amble_dlm.gds $(VIEWS)/amble_dlm.lef $(VIEWS)/amble_dlm_slow.lib $(VIEWS)/amble_dlm_fast.lib \
+  $(VIEWS)/amble_dlm_func.sdc $(VIEWS)/amble_dlm_shift.sdc $(VIEW_CHECK)/view_check.pass
+
+# idle, half-rate and full-load power on the simulation netlist with its extracted parasitics, typical corner
+POWER_WORK ?= $(FLOW_BUILD)/power
+POWER_RUN = scripts/power/power.sh $(VIEWS)/amble_dlm_sim.v $(VIEWS)/amble_dlm_nominal.spef
+
+power: $(VIEWS)/amble_dlm.lef
+	@mkdir -p $(POWER_WORK)
+	@POWER_WORK=$(POWER_WORK) $(POWER_RUN) > $(POWER_WORK)/power_run.log 2>&1 \
+	  || { tail -n 12 $(POWER_WORK)/power_run.log; echo "power: failed, reports in $(POWER_WORK)"; exit 1; }
+	@tail -n 6 $(POWER_WORK)/power_run.log
 
 # checks on the placed design, in each mode
 CHECK_SDC_func := constraints/amble_dlm.sdc

@@ -1,64 +1,401 @@
 Integration notes
 =================
 
-``amble_dlm`` is delivered as a hard macro with its GDS, LEF, Liberty
-timing views at the slow and fast corners, the final netlist, SPEF and the
-SDC of each mode. This document gives what the chip needs to place, supply,
-clock and test it. Ports, registers and resets are in :doc:`interface`.
+``amble_dlm`` is a flat hard macro of 2092.245 by 1394.830 um on IHP SG13G2.
+It routes on Metal1 to TopMetal1, takes its supply on TopMetal1 straps and
+leaves TopMetal2 to the chip. Ports, registers and resets are specified in
+:doc:`interface`. This document gives what the chip needs to place, supply,
+clock, constrain and test the macro. Figures name the run whose routed
+database they come from.
 
-Placement and pins
-------------------
+Hand-off views
+--------------
 
-The macro is a 3:2 rectangle. Pins stand on the edges that face their
-neighbours: samples on the west edge toward the tuner, the equalizer codes on
-the east edge toward the equalizer control block, the register port, ``irq``,
-``clk_reg`` and ``rst_reg_n`` on the north edge, and ``clk_core``,
-``rst_core_n`` and the test ports on the south edge. Signal pins are on
-Metal2 to Metal4. The macro may be placed in R0 or MX at the chip level.
+``make views`` writes every view from the final database into
+``build/flow/views``. None of them is committed.
 
-Layers
-------
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-The block routes on Metal1 to TopMetal1. TopMetal2 is the chip's, and the
-block draws nothing on it, so chip straps on TopMetal2 may cross the macro
-at any position. The chip's TopMetal2 straps must keep the kit's TM2.bR
-spacing among themselves.
+   * - file
+     - content
+   * - ``amble_dlm.gds``
+     - layout, SRAM macros included
+   * - ``amble_dlm.lef``
+     - abstract: pins, and an obstruction over the whole outline on Metal1
+       to TopMetal1
+   * - ``amble_dlm.v``
+     - final netlist with the scan chains and supply connections, every
+       cell included
+   * - ``amble_dlm_sim.v``
+     - netlist for simulation, without fill cells (the kit has no tap
+       cells)
+   * - ``amble_dlm_slow.lib``, ``amble_dlm_fast.lib``
+     - timing models of ``func`` at the slow (1.08 V, 125 C) and fast
+       (1.32 V, -40 C) corners
+   * - ``amble_dlm_slow.spef``, ``amble_dlm_fast.spef``,
+       ``amble_dlm_nominal.spef``
+     - extracted parasitics, the slow and fast files with 12% more and less
+       capacitance than the nominal one
+   * - ``amble_dlm_func.sdc``, ``amble_dlm_shift.sdc``
+     - constraints of each mode as the flow resolved them, which source no
+       other file
+
+Each timing model is written in a session with its own corner alone and from
+constraints without a driving cell, so that no boundary driver is counted
+into its arcs. The models carry no on-chip-variation derate, and an output
+arc gives one delay for each edge, the latest path's. The SRAM macros'
+fast-corner views are characterized at -55 C.
+
+Placement
+---------
+
+The macro is placed in R0. MX is also allowed, for a chip that wants the
+register port on the south side: it keeps the supply straps vertical and the
+sample and equalizer pins on the west and east edges. MY and R180 would turn
+the sample pins away from the tuner, and a rotation by 90 degrees would lay
+the TopMetal1 straps parallel to the chip's TopMetal2 straps, so these are
+not allowed.
+
+The chip keeps a halo of 10 um around the outline free of its own cells, so
+that every pin can be reached on its own layer. Its routing may enter the
+halo. The LEF obstructs Metal1 to TopMetal1 over the whole outline, so
+nothing of the chip crosses the macro below TopMetal2.
+
+Pins
+~~~~
+
+Signal pins are on the edges that face their neighbours: samples on the west
+edge toward the tuner, the equalizer codes on the east edge toward the
+equalizer control block, the register port, ``irq``, ``clk_reg`` and
+``rst_reg_n`` on the north edge, and ``clk_core``, ``rst_core_n`` and the
+test ports on the south edge. The table below is generated from the abstract
+of run r14 by ``make pin-table RUN=r14`` (``scripts/view_check/pin_table.py``).
+
+.. include:: integration_pins.inc
+
+The abstract carries no antenna figures, so the chip's antenna check sees
+neither the gates behind the input pins nor the drivers behind the output
+pins. The chip places an ``sg13g2_antennanp`` beside every input pin of the
+macro and beside every gate that an output pin drives.
 
 Supply
 ------
 
-``VDD`` and ``VSS`` are brought out as vertical TopMetal1 straps across the
-whole height of the macro, which are its supply pins. The chip connects them
-from TopMetal2 with vias at every crossing. The static IR-drop limit of 3%
-per rail is shared between the levels, because the drops add: the block's
-own share is measured from feed points on its TopMetal1 straps where the
-chip's TopMetal2 straps cross them, and the chip grid must keep its own drop
-down to the crossings within the remainder.
+``VDD`` and ``VSS`` are the 41 vertical TopMetal1 straps of each rail that
+run across the whole height of the macro. The chip feeds them from
+horizontal TopMetal2 straps over the macro, with TopVia2 arrays at every
+crossing of a strap with a TopMetal1 strap of its own net.
 
-Clocks and resets
------------------
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add. The block's share is 0.5% (6 mV at 1.2 V), measured from
+the crossings to the cells. The chip's remainder is 2.5% (30 mV), from its
+supply down to the crossings. The block's drop was measured with the feed
+that the sign-off power configuration assumes: horizontal TopMetal2 straps
+every 100 um over the macro, alternating VDD and VSS, so that each rail is
+fed every 200 um along its straps, at 280 points of ``VDD`` and 240 of
+``VSS`` on 40 of the 41 straps of each rail. In r14 the drop was 0.046% on
+``VDD`` (0.55 mV) and 0.045% on ``VSS`` (0.53 mV) with the workload's
+28.3 mW at the typical corner. A chip grid with a wider TopMetal2 pitch over
+the macro must show the block's share again.
 
-``clk_core`` enters at the middle of the south edge. Its insertion delay
-inside the block is at most 2.7 ns at the slow corner, SRAM clock pins
-included, so that the chip can balance the block with the tuner and the
-equalizer control block. In test mode the register domain runs on
-``clk_core`` through the clock mux, whose ``clk_core`` input taps the tree
-where the register domain's registers land at ``clk_core``'s mean arrival. ``clk_reg`` is asynchronous to ``clk_core``. Both
-resets may be asserted at any time and must be held low for at least 400 ns.
+TopMetal2
+~~~~~~~~~
+
+The block draws nothing on TopMetal2, and its abstract has no shape on
+TopVia2 or TopMetal2, so chip straps on TopMetal2 may cross the macro at any
+position.
+They must keep the kit's TM2.bR rule among themselves: TopMetal2 lines that
+run side by side for more than 50 um, one of them wider than 5 um, are at
+least 5 um apart. This holds for the straps over the macro as for those
+beside it.
+
+Clocks
+------
+
+``clk_core`` enters at the middle of the south edge and ``clk_reg`` on the
+north edge. Both pins are driven by the chip's clock tree, with no route of
+the kind that the boundary below allows for data pins. The tree inside the
+block reaches the registers and SRAM clock pins with the latencies below,
+counted from the pin without on-chip variation and without a driver, as the
+timing models give them. The port budgets count from the mean arrival at the
+registers, so the chip balances the tuner's and the equalizer control
+block's registers to the mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 16 16
+
+   * - clock
+     - mode
+     - corner
+     - earliest (ns)
+     - mean (ns)
+     - latest (ns)
+   * - ``clk_core``
+     - ``func``
+     - slow
+     - 1.717
+     - 2.052
+     - 2.338
+   * - ``clk_core``
+     - ``func``
+     - fast
+     - 0.752
+     - 0.912
+     - 1.094
+   * - ``clk_core``
+     - ``shift``
+     - slow
+     - 1.668
+     - 2.051
+     - 2.338
+   * - ``clk_core``
+     - ``shift``
+     - fast
+     - 0.752
+     - 0.912
+     - 1.094
+   * - ``clk_reg``
+     - ``func``
+     - slow
+     - 0.758
+     - 1.110
+     - 1.208
+   * - ``clk_reg``
+     - ``func``
+     - fast
+     - 0.314
+     - 0.468
+     - 0.516
+
+Figures are from r14. In ``shift`` the register domain runs on ``clk_core``
+through the clock mux, which adds its registers to ``clk_core``. The
+specification limits the insertion of ``clk_core`` to 2.7 ns at the slow
+corner, SRAM clock pins included. With the SDC's driving cell on the pin and
+5% on-chip variation, sign-off's own measurement gave 2.626 ns in r14.
+``clk_core`` presents 54 fF at its pin and ``clk_reg`` 22 fF (slow corner).
+``clk_reg`` is asynchronous to ``clk_core``, and no path is timed between
+them apart from the register port's crossing inside the block.
+
+Boundary
+--------
+
+The chip joins every signal pin to its neighbour over a route of at most
+200 um, on Metal2 to Metal5, and ends an output on one input of at most
+4 fF. A neighbour farther away gets a repeater within 200 um of the pin. The
+inputs are driven by a cell at least as strong as ``sg13g2_buf_4``.
+
+The constraints follow from this. The flow's wire model gives Metal3 the
+highest capacitance of those layers, 0.183 fF/um, and the slow extraction
+corner adds 12%, so 200 um of route is 41 fF. An output therefore sees
+45 fF, and an input is driven by ``sg13g2_buf_4`` through 41 fF. This
+replaces the earlier 5 fF, a pin and about 25 um of wire, which would have
+held the chip to a repeater at every pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ports
+     - assumed at the pin
+     - in the SDC of both modes
+   * - every input but the mode's clocks
+     - ``sg13g2_buf_4`` through 200 um of route
+     - ``set_driving_cell sg13g2_buf_4``, ``set_load 0.041``
+   * - ``clk_core``, ``clk_reg``
+     - the chip's clock tree
+     - ``set_driving_cell sg13g2_buf_4``
+   * - every output
+     - 200 um of route and one input of 4 fF
+     - ``set_load 0.045``
+
+Three inputs load their driver more than the rest, because no input buffer
+stands behind them: ``test_mode`` presents 312 fF, ``scan_en`` 133 fF and
+``scan_in[0]`` 74 fF at the slow corner. Every other data input presents at
+most 25 fF.
 
 Port timing
 -----------
 
-The port budgets of :doc:`interface` count from the mean clock arrival at the
-block's registers and assume a ``sg13g2_buf_4`` driving each input and a
-short route of 5 fF on each output. Every output comes straight from a flop.
+The specification's budgets count from the mean clock arrival at the
+block's registers: 2.9 ns for the sample inputs, 3.6 ns for the equalizer
+outputs and ``irq``, and 45% of the 50 ns ``clk_reg`` period (22.5 ns) for
+the register port, with minimum delays of 0 ns. Every output comes straight
+from a flop. The timing models give the block's side of each budget, counted
+from the clock pin, and the table shows the worst port of each group.
+
+A setup requirement or a latest output must stay at or below its limit,
+which is the period less the setup uncertainty, the mean arrival and the
+budget. A hold requirement must stay at or below the mean arrival less the
+hold uncertainty, and an earliest output at or above the mean arrival plus
+the hold uncertainty. Output figures are at the 45 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 13 13 13 13
+
+   * - figure
+     - ports
+     - slow (ns)
+     - limit
+     - fast (ns)
+     - limit
+   * - setup requirement
+     - ``smp_*``
+     - 0.254
+     - 2.103
+     - -0.104
+     - 3.242
+   * - hold requirement
+     - ``smp_*``
+     - 1.468
+     - 2.002
+     - 0.760
+     - 0.862
+   * - clock-to-output, latest
+     - ``eq_*``, ``irq``
+     - 4.432
+     - 5.506
+     - 1.747
+     - 4.367
+   * - clock-to-output, earliest
+     - ``eq_*``, ``irq``
+     - 3.194
+     - 2.102
+     - 1.351
+     - 0.962
+   * - setup requirement
+     - ``reg_*`` inputs
+     - 1.120
+     - 24.890
+     - 0.355
+     - 25.532
+   * - hold requirement
+     - ``reg_*`` inputs
+     - 0.365
+     - 1.060
+     - 0.152
+     - 0.418
+   * - clock-to-output, latest
+     - ``reg_ack``, ``reg_rdata``
+     - 2.272
+     - 27.110
+     - 0.914
+     - 26.468
+   * - clock-to-output, earliest
+     - ``reg_ack``, ``reg_rdata``
+     - 1.722
+     - 1.160
+     - 0.723
+     - 0.518
+
+Figures are from the r14 database. The timing models hold no on-chip
+variation. With it, sign-off found the hold requirement of ``smp_i[9]`` 6 ps
+over the 0 ns minimum input delay at the fast corner, since that pin's
+capture flop sees a slow clock edge. Until that is closed, the tuner's
+earliest sample must arrive at least 6 ps after the block's mean clock
+arrival at the fast corner.
+
+``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously. Their paths to
+the first stage of each reset synchronizer are bounded to 3.6 ns from the
+pin, which the models give as setup arcs to both clocks. They have no hold
+requirement.
+
+Resets
+------
+
+Both resets may be asserted at any time, in any order, and each must be held
+low for at least 400 ns (8 ``clk_reg`` cycles, 55 ``clk_core`` cycles) with
+both clocks running, so that the two-flop release of both domains and the
+handshake chains that each reset clears are flushed. They may be released in
+either order. A register access may start in the first ``clk_reg`` cycle
+after ``rst_reg_n`` is released and is held until the core is out of reset
+too. The firmware then brings the monitor up in the order that
+:doc:`interface` gives.
 
 Test
 ----
 
-``test_mode`` is 1 in every test mode. It selects ``clk_core`` as the
-register-port clock and bypasses the reset synchronizers, so the reset ports
-drive the flops directly. ``scan_en`` shifts eight balanced chains from
-``scan_in[7:0]`` to ``scan_out[7:0]`` at up to 25 MHz. Every flop is a scan
-flop, and the clock gates pass the clock while ``scan_en`` is 1. The SRAMs'
-BIST ports are tied off inside the block.
+``test_mode`` is 1 in every test mode and 0 in functional operation, where
+``scan_en`` is 0 as well. With ``test_mode`` at 1, ``clk_core`` clocks the
+register domain through the clock mux, so ``clk_reg`` is not needed, and the
+reset synchronizers are bypassed, so that each reset pin drives its flops
+directly. Both resets are held high while ``scan_en`` is 1, because most
+scan flops have an asynchronous reset.
+
+Every flop is a scan flop. ``scan_en`` shifts eight chains in placement
+order on ``clk_core``, from ``scan_in[i]`` to ``scan_out[i]``, at up to
+25 MHz. The clock gates pass the clock while ``scan_en`` is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - chains
+     - flops each
+     - total
+   * - 0 to 5
+     - 880
+     - 5,280
+   * - 6 and 7
+     - 879
+     - 1,758
+
+The chains hold all 7,038 flops (r14). The tester drives every input and
+strobes every output 16 ns from the mean ``clk_core`` arrival, 40% of the
+40 ns shift period. ``shift`` leaves ``scan_en`` free, so capture at the
+shift rate is timed as well. At-speed capture is not timed.
+
+The SRAMs' BIST ports are tied off inside their wrappers: every
+``A_BIST_*`` and ``B_BIST_*`` input is 0, and ``A_DLY`` and ``B_DLY`` are 1.
+Scan does not reach the SRAM arrays, and no path leads from the chip to the
+BIST ports, so the memories are not tested at the chip level.
+
+Block-level checks
+------------------
+
+``make signoff`` ran the sign-off command in both modes at the slow, fast
+and typical corners and the project's own scripts on r14. ``make views``
+checks the views as the chip reads them: the LEF and both models are read
+into an empty top with the macro placed, the pins, obstruction and layers
+are held to the rules above, the port figures to the budgets, and every
+figure to the routed database within 10 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - check
+     - result (r14)
+   * - DRC, LVS, routing, antennas, static IR drop, crossings, equivalence,
+       gate-level simulation
+     - pass
+   * - setup in ``func`` at the slow corner
+     - -0.618 ns inside the block, on the register bank's read multiplexer
+       under the 7.27 ns crossing budget, with no port on the path
+   * - hold at the fast corner
+     - -0.006 ns at ``smp_i[9]``, in both modes
+   * - clock pin slew and capacitance
+     - 4 clock pins over 150 ps at the typical corner, 2 pins just over
+       their capacitance limit
+   * - clock insertion, flops behind clock gates, scan flush, four-state
+       reset simulation, TopMetal2 spacing
+     - pass (2.626 ns, 98.7%, 8 chains)
+   * - idle and half-rate power against full load
+     - idle 8.1% (pass), half rate 61.9% against 60% (miss)
+   * - views against the routed database and the budgets
+     - pass, every port within 3 ps
+
+Sign-off of r14 used a 5 fF output load and no route on the inputs. The
+boundary above applies from the next run, and the view figures of r14
+already use it. Not checked at the block level:
+
+- timing of the macro inside the chip, flat or through the models, and the
+  chip's on-chip variation on the models' arcs
+- a timing model of ``shift``, which is not delivered, so the chip times its
+  scan connections with the ``shift`` SDC on the netlist
+- at-speed capture, crosstalk, dynamic IR drop and current density
+- antennas on the chip's routes into the pins
+- static IR drop with the chip's own grid rather than the assumed feed

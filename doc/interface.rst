@@ -126,8 +126,9 @@ Port timing
 ~~~~~~~~~~~
 
 Budgets count from the mean clock arrival at the block's registers. Each
-input is driven by a ``sg13g2_buf_4`` and each output sees the load of a
-short route to the neighbouring block.
+input is driven by a ``sg13g2_buf_4`` through up to 200 um of route
+(41 fF), and each output sees that route and one input at the neighbouring
+block (45 fF). :doc:`integration` derives these loads.
 
 .. list-table::
    :header-rows: 1

@@ -30,11 +30,11 @@ sdc = ["constraints/amble_dlm.sdc"]
 name = "shift"
 sdc = ["constraints/amble_dlm_shift.sdc"]
 
-# a mid-size kit buffer drives every input and a short route loads every output
+# a mid-size kit buffer drives every input, and every output sees up to 200 um of route and one input at its neighbour
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
-load_ff = 5
+load_ff = 45
 
 # tester budgets in shift, 40% of the 40 ns period, the scan ports' included
 [[timing.port]]

@@ -1,6 +1,7 @@
 set repository [file normalize [file join [file dirname [info script]] .. ..]]
 set activity_dir $::env(POWER_ACTIVITY)
 set cases {workload half_rate idle}
+array set label {workload "full load (workload)" half_rate "half rate (half_rate)" idle "idle (idle)"}
 
 # typical corner, as for the hand-off power reports
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -15,8 +16,9 @@ link_design amble_dlm
 
 cd $repository
 read_sdc constraints/amble_dlm.sdc
-if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
-  read_spef $::env(POWER_SPEF)
+set spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
+if {$spef ne ""} {
+  read_spef $spef
 }
 
 set sram_cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
@@ -38,30 +40,62 @@ foreach case $cases {
     exit 1
   }
 
-  # design_power lists internal, switching, leakage and total for the design, then by group
+  # design_power lists internal, switching, leakage and total for the design, then for registers, combinational
+  # logic, clock network, macros and pads
   set design [sta::design_power $scene]
   set total($case) [lindex $design 3]
+  set registers($case) [lindex $design 7]
+  set logic($case) [lindex $design 11]
+  set clock($case) [lindex $design 15]
   set sram($case) 0.0
   foreach cell $sram_cells {
     set sram($case) [expr {$sram($case) + [lindex [sta::instance_power $cell $scene] 3]}]
   }
   set cells($case) [expr {$total($case) - $sram($case)}]
-  report_power > $activity_dir/$case.power.rpt
+
+  set report [open $activity_dir/$case.power.rpt w]
+  puts $report "$label($case), typical corner (1.20 V, 25 C), [file tail $::env(POWER_NETLIST)]"
+  puts $report "[expr {$spef ne "" ? "with the parasitics of [file tail $spef]" : "without parasitics"}], activity from $case.saif"
+  puts $report ""
+  close $report
+  report_power >> $activity_dir/$case.power.rpt
+  set report [open $activity_dir/$case.power.rpt a]
+  puts $report ""
+  foreach {name value} [list "total" $total($case) "clock network" $clock($case) "registers" $registers($case) \
+                          "combinational logic" $logic($case) "SRAM, estimate" $sram($case) "standard cells" $cells($case)] {
+    puts $report [format "%-20s %8.3f mW" $name [expr {$value * 1e3}]]
+  }
+  puts $report ""
+  puts $report "The SRAM figure rests on the macros' behavioural models and their typical-corner Liberty, so it is an estimate."
+  puts $report "Standard cells are the total less the SRAM macros."
+  close $report
 }
 
 # results
-puts ""
-puts [format "%-10s %12s %12s %12s" case total_mw sram_mw cells_mw]
+set columns {total clock registers logic sram cells}
+set summary {}
+lappend summary [format "%-10s %9s %9s %9s %9s %9s %9s %9s" case total clock_net registers logic sram_est std_cells of_full]
 foreach case $cases {
-  puts [format "%-10s %12.3f %12.3f %12.3f" $case [expr {$total($case) * 1e3}] [expr {$sram($case) * 1e3}] \
-    [expr {$cells($case) * 1e3}]]
+  set row [format "%-10s" $case]
+  foreach column $columns {
+    append row [format " %9.3f" [expr {[set ${column}($case)] * 1e3}]]
+  }
+  append row [format " %8.1f%%" [expr {100.0 * $cells($case) / $cells(workload)}]]
+  lappend summary $row
 }
+lappend summary "figures in mW; sram_est rests on behavioural SRAM models and is an estimate; of_full is the standard-cell share of full load"
 
 set failed 0
 foreach {case limit} {idle 15.0 half_rate 60.0} {
   set share [expr {100.0 * $cells($case) / $cells(workload)}]
   set verdict [expr {$share <= $limit ? "pass" : "FAIL"}]
-  puts [format "%s: standard-cell power %.1f%% of full load, limit %.0f%%, %s" $case $share $limit $verdict]
+  lappend summary [format "%s: standard-cell power %.1f%% of full load, limit %.0f%%, %s" $case $share $limit $verdict]
   if {$share > $limit} { set failed 1 }
 }
+
+set file [open $activity_dir/power.rpt w]
+puts $file [join $summary \n]
+close $file
+puts ""
+puts [join $summary \n]
 exit $failed
