@@ -26,6 +26,7 @@ utl::teeStringBegin
 check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set unchecked [llength [regexp -all -inline -line {^.+$} [utl::teeStringEnd]]]
 
+file mkdir $views/check
 set file [open $views/check/sdc_$mode.tcl w]
 puts $file "dict set routed sdc $mode {warnings $warnings unchecked $unchecked setup [sta::time_sta_ui [sta::worst_slack_cmd max]] hold [sta::time_sta_ui [sta::worst_slack_cmd min]]}"
 close $file
