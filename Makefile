@@ -43,14 +43,15 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# a stage runs flow/NAME.tcl and logs under NAME, or under the second argument when one script serves several stages
 define openroad_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	@echo "stage $(1)"
+	@echo "stage $(or $(2),$(1))"
 	@start=$$SECONDS; \
-	if ! $(OPENROAD) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
-	  tail -n 30 $(FLOW_BUILD)/logs/$(1).log; echo "stage $(1) failed, see $(FLOW_BUILD)/logs/$(1).log"; exit 1; \
+	if ! $(OPENROAD) flow/$(1).tcl > $(FLOW_BUILD)/logs/$(or $(2),$(1)).log 2>&1; then \
+	  tail -n 30 $(FLOW_BUILD)/logs/$(or $(2),$(1)).log; echo "stage $(or $(2),$(1)) failed, see $(FLOW_BUILD)/logs/$(or $(2),$(1)).log"; exit 1; \
 	fi; \
-	echo "$(1) $$((SECONDS - start)) s" | tee -a $(FLOW_BUILD)/reports/runtimes.txt
+	echo "$(or $(2),$(1)) $$((SECONDS - start)) s" | tee -a $(FLOW_BUILD)/reports/runtimes.txt
 endef
 
 .PHONY: synth floorplan place cts global-route route eco final gds views power pin-table signoff flow-ci check-floorplan utilization clean-flow FORCE
@@ -153,26 +154,45 @@ $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/route
 global-route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 
-# repair on the extracted routed database and a new route, unless ECO=0
-ECO ?= 1
+# repair on the extracted routed database and a new route, in ECO rounds: ECO=0 keeps the routed database
+# the second round starts from the first round's extracted wires with a wider setup margin, since a full reroute lengthens some nets again
+ECO ?= 2
 export ECO_SLEW_MARGIN ?= 10
 export ECO_CAP_MARGIN ?= 20
 export ECO_SETUP_MARGIN ?= 0.1
+ECO1_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
+ECO2_SETUP_MARGIN ?= 0.3
 export ECO_NEIGHBOUR_REACH ?= 3.0
 export ECO_ROUTE ?= full
-FINAL_SOURCE := $(if $(filter 1,$(ECO)),6_1_eco.odb,5_2_route.odb)
+# a register clock pin slower than this at the slow corner on the extracted wires gets a buffer beside it; r19 read 0.207 ns slow at a pin that sign-off read 171.5 ps at typical
+export ECO_SINK_SLEW ?= 0.15
+# latest clock arrival that the ECO keeps, slow corner with derates, under the specification's 2.7 ns
+export ECO_INSERTION_TARGET ?= 2.62
+FINAL_SOURCE := $(if $(filter 0,$(ECO)),5_2_route.odb,6_$(ECO)_eco.odb)
 export FINAL_SOURCE
 ECO_VARS := $(COMMON_VARS) SDC_FILE SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN \
   HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_RATIO_MARGIN FILL_CELLS RCX_RULES \
-  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_NEIGHBOUR_REACH ECO_ROUTE ANTENNA_ROUNDS
+  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_NEIGHBOUR_REACH ECO_ROUTE ECO_SINK_SLEW ECO_INSERTION_TARGET CTS_SINK_BUFFER ANTENNA_ROUNDS
 
 $(STAMPS)/eco: $(FLOW_BUILD)/5_2_route.odb FORCE
 	$(call stamp,$< flow/open.tcl flow/wire_rc.tcl flow/eco.tcl $(CONSTRAINTS),$(ECO_VARS))
 
+$(FLOW_BUILD)/6_1_eco.odb: export ECO_INPUT = 5_2_route.odb
+$(FLOW_BUILD)/6_1_eco.odb: export ECO_OUTPUT = 6_1_eco.odb
+$(FLOW_BUILD)/6_1_eco.odb: export ECO_SETUP_MARGIN = $(ECO1_SETUP_MARGIN)
 $(FLOW_BUILD)/6_1_eco.odb: $(STAMPS)/eco
 	$(call openroad_stage,eco)
 
-eco: $(FLOW_BUILD)/6_1_eco.odb
+$(STAMPS)/eco2: $(FLOW_BUILD)/6_1_eco.odb FORCE
+	$(call stamp,$< flow/open.tcl flow/wire_rc.tcl flow/eco.tcl $(CONSTRAINTS),$(ECO_VARS))
+
+$(FLOW_BUILD)/6_2_eco.odb: export ECO_INPUT = 6_1_eco.odb
+$(FLOW_BUILD)/6_2_eco.odb: export ECO_OUTPUT = 6_2_eco.odb
+$(FLOW_BUILD)/6_2_eco.odb: export ECO_SETUP_MARGIN = $(ECO2_SETUP_MARGIN)
+$(FLOW_BUILD)/6_2_eco.odb: $(STAMPS)/eco2
+	$(call openroad_stage,eco,eco2)
+
+eco: $(FLOW_BUILD)/$(FINAL_SOURCE)
 
 # final database, netlist and stream
 $(STAMPS)/final: $(FLOW_BUILD)/$(FINAL_SOURCE) FORCE

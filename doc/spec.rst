@@ -540,6 +540,7 @@ flags, the coefficient handshake and the coefficient store, because a
 coefficient write can start in any cycle in which that gate is open. At most
 2% of the flops stay ungated: the sample port capture, the synchronizers and
 the enable logic.
+
 Multiplier operands are held in enabled registers so that an idle multiplier
 sees no toggles. Gate enables are registered one cycle ahead so that they
 meet the early clock at the gates.
@@ -610,3 +611,11 @@ the feed points that the integration notes give.
 
 The clock enters at the south edge. The tree drives the gates and the SRAM
 clock pins, and its insertion delay is at most 2.7 ns at the slow corner.
+As built, every tree buffer is an ``sg13g2_buf_16``, leaves drive at most
+eight sinks (the kit's fanout limit), and the tree stage aims at 2.6 ns on
+the placement estimate, which the fitted wire values of run r15 bring within
+about 20 ps of extraction, so 0.1 ns is left for repair and routing. A net
+that still has more than eight loads after the builder is split into groups
+of at most eight by halving its spread, and a register clock pin slower than
+0.18 ns at the slow corner gets a buffer beside it (sign-off allows 150 ps
+at the typical corner).

@@ -512,7 +512,7 @@ set gate_count 0
 foreach gate [get_cells -filter "ref_name =~ sg13g2_slgcp_*"] {
   set output [get_pins [get_full_name $gate]/GCLK]
   if {[get_property $output slew_max] < $::env(CTS_GATE_SLEW)} continue
-  set location [[$block findInst [get_full_name $gate]] getLocation]
+  set location [[sta::sta_to_db_inst $gate] getLocation]
   insert_buffer -net [get_nets -of_objects $output] -buffer_cell $clock_buffer -buffer_name gate_output_buffer \
     -net_name gate_output_net -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
   incr gate_count
@@ -583,8 +583,7 @@ dict for {net pins} $slow_pins {
   set sum_x 0
   set sum_y 0
   foreach pin $pins {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    lassign [$inst getLocation] x y
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }

@@ -1,13 +1,14 @@
 source flow/open.tcl
 source flow/parasitics.tcl
-read_db $build/5_2_route.odb
+read_db $build/$::env(ECO_INPUT)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
-set folder $build/eco
+set round_name [file rootname $::env(ECO_OUTPUT)]
+set folder $build/eco/$round_name
 file mkdir $folder
 
 # extracted timing
@@ -32,6 +33,96 @@ global_route -start_incremental
 
 # slew, capacitance and setup keep a margin, since a rerouted net can run longer than the wire it replaces
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint
+
+# slow clock pins
+# on the extracted wires some leaves reach registers with a slow edge, which sign-off holds to 150 ps at the typical corner, so such a register gets a buffer of its own beside it as in the clock tree stage
+set slow_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < $::env(ECO_SINK_SLEW)} continue
+  dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set sink_buffers 0
+dict for {net pins} $slow_pins {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  insert_buffer -load_pins $pins -buffer_cell $::env(CTS_SINK_BUFFER) -buffer_name eco_sink_buffer -net_name eco_sink_net \
+    -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+  incr sink_buffers
+}
+puts "eco: $sink_buffers buffers beside clock pins slower than $::env(ECO_SINK_SLEW) ns"
+
+# insertion cap
+# the routed tree can end later than the estimate that the tree stage balanced on, so a gate whose latest sink, memory clock pins included, is past ECO_INSERTION_TARGET (slow corner, SDC derates) loses the balancing buffer in front of it, and the hold repair below takes up the skew
+proc latest_sink {net} {
+  set latest 0.0
+  set todo [list $net]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm X] getNet]
+        if {$next ne "NULL"} {
+          lappend todo $next
+        }
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+set cap_removed 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+  if {[string match u_gate_north* [$gate getName]] || [string match u_gate_south* [$gate getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL" || [latest_sink $output] <= $::env(ECO_INSERTION_TARGET)} continue
+  set input [[$gate findITerm CLK] getNet]
+  set driver ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} continue
+  set upstream [[$driver findITerm A] getNet]
+  set loads {}
+  foreach iterm [$input getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set upstream_loads 0
+  foreach iterm [$upstream getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr upstream_loads
+    }
+  }
+  if {$upstream_loads - 1 + [llength $loads] > 8} continue
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $input
+  incr cap_removed
+}
+puts "eco: $cap_removed balancing buffers removed in front of gates whose latest sink was past $::env(ECO_INSERTION_TARGET) ns"
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -skip_buffer_removal
 
@@ -154,7 +245,7 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $build/reports/6_1_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${round_name}_congestion.rpt
 foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
     $net clearGuides
@@ -163,21 +254,21 @@ foreach net [$block getNets] {
 puts "eco: $changed cells new or resized, [llength $moved] changed in place, $neighbours nets beside a changed cell, [dict size $touched] of [llength [$block getNets]] nets routed again ($::env(ECO_ROUTE))"
 
 if {[dict size $touched] > 0} {
-  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $build/reports/6_1_eco_drc.rpt -verbose 1
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $build/reports/${round_name}_drc.rpt -verbose 1
   set round 0
   while {[check_antennas] && $round < $::env(ANTENNA_ROUNDS)} {
     repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-    detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $build/reports/6_1_eco_drc.rpt -verbose 1
+    detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $build/reports/${round_name}_drc.rpt -verbose 1
     incr round
   }
 }
-check_antennas -report_file $build/reports/6_1_eco_antennas.rpt
+check_antennas -report_file $build/reports/${round_name}_antennas.rpt
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
 # the database is written before extraction, which drops the router's minimum-area patches from the wires
-write_db $build/6_1_eco.odb
+write_db $build/$::env(ECO_OUTPUT)
 
 write_corner_spefs $folder
 read_corner_spefs $folder

@@ -144,3 +144,39 @@ parasitics, later ones on extracted parasitics.
      - 0
      - 0
      - 1,115,016
+   * - :doc:`r15_wire_estimate`
+     - ffcbecf
+     - r14's routed database timed three ways, wire estimate fitted
+     - -0.631 (extracted), +0.191 (global route)
+     - -21.95 (extracted)
+     -
+     -
+     -
+     -
+   * - :doc:`r16_eco_structure`
+     - 92277c6
+     - fixes moved to their stages; incremental reroute tried on r14's routed database
+     -
+     -
+     -
+     -
+     - 27 left after 11 passes (incremental)
+     -
+   * - :doc:`r17_register_port`
+     - 978a427
+     - register port capture, synthesized netlist
+     - +3.563 (zero wire, read path)
+     -
+     - +0.426 (zero wire)
+     -
+     -
+     - 941,888 (synthesis, with scan)
+   * - :doc:`r18_half_rate_power`
+     - 978a427
+     - window unit gates, power on the synthesized netlist
+     -
+     -
+     -
+     -
+     -
+     -
