@@ -591,11 +591,20 @@ logic. Four macro rows leave two logic bands:
      - ``u_bank0``, ``u_hist``
      - south band
 
-The north band holds the window logic in the west, between its four
-memories, and the register bank and port in the east under the north pins.
-The south band holds the butterfly in the west, between the two banks, the
+The plan put the window logic in the west of the north band, between its
+four memories, the register bank and port in the east under the north pins,
+the butterfly in the west of the south band between the two banks, the
 power and window-sum logic under ``u_acc``, and log2, fit, loop and alarms in
-the east beside ``u_hist`` and the east pins. The middle rows leave two
+the east beside ``u_hist`` and the east pins. As placed (run r20, the layout
+picture of the README), the window and the sample port sit in the west of the
+north band as planned and the butterfly in the west of the south band, but
+the placer spreads the units that talk to the register bank over the middle
+and the east: the alarms lie in the north band west of centre, the fit and
+divider in the centre of the south band and in the channel east of
+``u_dly2``, log2 with its level and window tables over most of the east of
+both bands, the loop in the north-east corner, and the register bank between
+them. The register bank's read path therefore spans the die, which is what
+its two read stages and the remaining setup miss come from. The middle rows leave two
 vertical channels of about 80 um, one at the west end for the window's bank
 writes and one east of centre for register traffic and histogram data.
 

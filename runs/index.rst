@@ -180,3 +180,21 @@ parasitics, later ones on extracted parasitics.
      -
      -
      -
+   * - :doc:`r19_signoff`
+     - 979df41, d8c3fef
+     - make signoff from a clean checkout, GDS and sign-off
+     - -0.358
+     - -0.40
+     - +0.012
+     - 0
+     - 0
+     - 1,123,449
+   * - :doc:`r20_eco_round`
+     - 98e5dbb
+     - second ECO round on r19, GDS and sign-off
+     - -0.429
+     - -4.30
+     - -0.036
+     - 0
+     - 0
+     - 1,124,295
