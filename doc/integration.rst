@@ -71,7 +71,7 @@ edge toward the tuner, the equalizer codes on the east edge toward the
 equalizer control block, the register port, ``irq``, ``clk_reg`` and
 ``rst_reg_n`` on the north edge, and ``clk_core``, ``rst_core_n`` and the
 test ports on the south edge. The table below is generated from the abstract
-of run r14 by ``make pin-table RUN=r14`` (``scripts/view_check/pin_table.py``).
+of run r20 by ``make pin-table RUN=r20`` (``scripts/view_check/pin_table.py``).
 
 .. include:: integration_pins.inc
 
@@ -95,9 +95,9 @@ supply down to the crossings. The block's drop was measured with the feed
 that the sign-off power configuration assumes: horizontal TopMetal2 straps
 every 100 um over the macro, alternating VDD and VSS, so that each rail is
 fed every 200 um along its straps, at 280 points of ``VDD`` and 240 of
-``VSS`` on 40 of the 41 straps of each rail. In r14 the drop was 0.046% on
-``VDD`` (0.55 mV) and 0.045% on ``VSS`` (0.53 mV) with the workload's
-28.3 mW at the typical corner. A chip grid with a wider TopMetal2 pitch over
+``VSS`` on 40 of the 41 straps of each rail. In r20 the drop was 0.064% on
+``VDD`` (0.77 mV) and 0.054% on ``VSS`` (0.65 mV) with the workload's
+27.3 mW at the typical corner. A chip grid with a wider TopMetal2 pitch over
 the macro must show the block's share again.
 
 TopMetal2
@@ -136,46 +136,49 @@ block's registers to the mean.
    * - ``clk_core``
      - ``func``
      - slow
-     - 1.717
-     - 2.052
-     - 2.338
+     - 1.682
+     - 2.019
+     - 2.379
    * - ``clk_core``
      - ``func``
      - fast
-     - 0.752
-     - 0.912
-     - 1.094
+     - 0.729
+     - 0.891
+     - 1.059
    * - ``clk_core``
      - ``shift``
      - slow
-     - 1.668
-     - 2.051
-     - 2.338
+     - 1.561
+     - 2.018
+     - 2.379
    * - ``clk_core``
      - ``shift``
      - fast
-     - 0.752
-     - 0.912
-     - 1.094
+     - 0.692
+     - 0.890
+     - 1.059
    * - ``clk_reg``
      - ``func``
      - slow
-     - 0.758
-     - 1.110
-     - 1.208
+     - 0.756
+     - 1.075
+     - 1.158
    * - ``clk_reg``
      - ``func``
      - fast
-     - 0.314
-     - 0.468
-     - 0.516
+     - 0.320
+     - 0.455
+     - 0.496
 
-Figures are from r14. In ``shift`` the register domain runs on ``clk_core``
-through the clock mux, which adds its registers to ``clk_core``. The
-specification limits the insertion of ``clk_core`` to 2.7 ns at the slow
-corner, SRAM clock pins included. With the SDC's driving cell on the pin and
-5% on-chip variation, sign-off's own measurement gave 2.626 ns in r14.
-``clk_core`` presents 54 fF at its pin and ``clk_reg`` 22 fF (slow corner).
+Figures are from r20, as its view check read them from the routed database.
+In ``shift`` the register domain runs on ``clk_core`` through the clock mux,
+which adds its registers to ``clk_core``. The specification limits the
+insertion of ``clk_core`` to 2.7 ns at the slow corner, SRAM clock pins
+included. With the SDC's driving cell on the pin and 5% on-chip variation,
+the project's own measurement gave 2.669 ns in r20, at
+``u_back.rejected[37]`` (2.745 ns in r19, before the second ECO round took
+two balancing buffers out). ``clk_core`` presents 54 fF at its pin and ``clk_reg`` 18 fF in the
+slow timing model of r20.
 ``clk_reg`` is asynchronous to ``clk_core``, and no path is timed between
 them apart from the register port's crossing inside the block.
 
@@ -211,10 +214,10 @@ held the chip to a repeater at every pin.
      - 200 um of route and one input of 4 fF
      - ``set_load 0.045``
 
-Three inputs load their driver more than the rest, because no input buffer
-stands behind them: ``test_mode`` presents 312 fF, ``scan_en`` 133 fF and
-``scan_in[0]`` 74 fF at the slow corner. Every other data input presents at
-most 25 fF.
+Two inputs load their driver more than the rest: ``test_mode`` presents
+315 fF, because its net runs unbuffered from the pin to the seven gates it
+drives, and ``scan_en`` 42 fF. Every other data input presents at most
+20 fF. These are the pin capacitances of the slow timing model of r20.
 
 Port timing
 -----------
@@ -244,59 +247,57 @@ the hold uncertainty. Output figures are at the 45 fF load.
      - limit
    * - setup requirement
      - ``smp_*``
-     - 0.254
-     - 2.103
-     - -0.104
-     - 3.242
+     - 0.181
+     - 2.135
+     - -0.157
+     - 3.264
    * - hold requirement
      - ``smp_*``
-     - 1.468
-     - 2.002
-     - 0.760
-     - 0.862
+     - 1.178
+     - 1.969
+     - 0.598
+     - 0.841
    * - clock-to-output, latest
      - ``eq_*``, ``irq``
-     - 4.432
-     - 5.506
-     - 1.747
-     - 4.367
+     - 3.963
+     - 5.474
+     - 1.607
+     - 4.345
    * - clock-to-output, earliest
      - ``eq_*``, ``irq``
-     - 3.194
-     - 2.102
-     - 1.351
-     - 0.962
+     - 2.534
+     - 2.069
+     - 1.071
+     - 0.941
    * - setup requirement
      - ``reg_*`` inputs
-     - 1.120
-     - 24.890
-     - 0.355
-     - 25.532
+     - 0.151
+     - 24.925
+     - 0.040
+     - 25.545
    * - hold requirement
      - ``reg_*`` inputs
-     - 0.365
-     - 1.060
-     - 0.152
-     - 0.418
+     - 0.230
+     - 1.025
+     - 0.100
+     - 0.405
    * - clock-to-output, latest
      - ``reg_ack``, ``reg_rdata``
-     - 2.272
-     - 27.110
-     - 0.914
-     - 26.468
+     - 1.922
+     - 27.075
+     - 0.781
+     - 26.455
    * - clock-to-output, earliest
      - ``reg_ack``, ``reg_rdata``
-     - 1.722
-     - 1.160
-     - 0.723
-     - 0.518
+     - 1.421
+     - 1.125
+     - 0.586
+     - 0.505
 
-Figures are from the r14 database. The timing models hold no on-chip
-variation. With it, sign-off found the hold requirement of ``smp_i[9]`` 6 ps
-over the 0 ns minimum input delay at the fast corner, since that pin's
-capture flop sees a slow clock edge. Until that is closed, the tuner's
-earliest sample must arrive at least 6 ps after the block's mean clock
-arrival at the fast corner.
+Figures are from the timing models of r20. The models hold no on-chip
+variation. With it, sign-off of r20 met hold from every port at the fast
+corner, with at least 173 ps on the sample inputs (``smp_valid``), so the
+tuner's samples need no margin beyond the 0 ns minimum input delay.
 
 ``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously. Their paths to
 the first stage of each reset synchronizer are bounded to 3.6 ns from the
@@ -336,17 +337,15 @@ order on ``clk_core``, from ``scan_in[i]`` to ``scan_out[i]``, at up to
    * - chains
      - flops each
      - total
-   * - 0 to 5
-     - 880
-     - 5,280
-   * - 6 and 7
-     - 879
-     - 1,758
+   * - 0 to 7
+     - 891
+     - 7,128
 
-The chains hold all 7,038 flops (r14). The tester drives every input and
-strobes every output 16 ns from the mean ``clk_core`` arrival, 40% of the
-40 ns shift period. ``shift`` leaves ``scan_en`` free, so capture at the
-shift rate is timed as well. At-speed capture is not timed.
+The chains hold all 7,128 flops, as the scan flush test of r20 found them on
+the final netlist. The tester
+drives every input and strobes every output 16 ns from the mean ``clk_core``
+arrival, 40% of the 40 ns shift period. ``shift`` leaves ``scan_en`` free, so
+capture at the shift rate is timed as well. At-speed capture is not timed.
 
 The SRAMs' BIST ports are tied off inside their wrappers: every
 ``A_BIST_*`` and ``B_BIST_*`` input is 0, and ``A_DLY`` and ``B_DLY`` are 1.
@@ -356,8 +355,8 @@ BIST ports, so the memories are not tested at the chip level.
 Block-level checks
 ------------------
 
-``make signoff`` ran the sign-off command in both modes at the slow, fast
-and typical corners and the project's own scripts on r14. ``make views``
+``make signoff`` ran the sign-off command on r20 in both modes at the slow,
+fast and typical corners, and then the project's own scripts. ``make views``
 checks the views as the chip reads them: the LEF and both models are read
 into an empty top with the macro placed, the pins, obstruction and layers
 are held to the rules above, the port figures to the budgets, and every
@@ -365,32 +364,50 @@ figure to the routed database within 10 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 38 8 54
 
    * - check
-     - result (r14)
-   * - DRC, LVS, routing, antennas, static IR drop, crossings, equivalence,
+     - run
+     - result
+   * - LVS, routing, antennas, static IR drop, crossings, equivalence,
        gate-level simulation
+     - r20
+     - pass
+   * - DRC
+     - r20
      - pass
    * - setup in ``func`` at the slow corner
-     - -0.618 ns inside the block, on the register bank's read multiplexer
-       under the 7.27 ns crossing budget, with no port on the path
+     - r20
+     - -0.429 ns on 19 of 14,944 endpoints (-4.297 ns in total), worst
+       from ``u_back.u_tilt_fit.state[0]`` to
+       ``u_back.u_tilt_fit.pilot_level[2]``, with no port on the path
    * - hold at the fast corner
-     - -0.006 ns at ``smp_i[9]``, in both modes
+     - r20
+     - -0.036 ns on one endpoint in both modes, the scan data input of
+       ``u_front.u_bin_power.u_gate.enable`` from ``u_front.pass_final``,
+       with no port on the path
+   * - slew and capacitance of signal pins
+     - r20
+     - 2 pins over the slew limit at the slow corner in both modes
+       (``_134216_/B1`` 2.884 ns against 2.507 ns), capacitance met
    * - clock pin slew and capacitance
-     - 4 clock pins over 150 ps at the typical corner, 2 pins just over
-       their capacitance limit
-   * - clock insertion, flops behind clock gates, scan flush, four-state
-       reset simulation, TopMetal2 spacing
-     - pass (2.626 ns, 98.7%, 8 chains)
+     - r20
+     - pass
+   * - clock insertion with on-chip variation
+     - r20
+     - 2.669 ns against 2.7 ns (pass)
+   * - flops behind clock gates, scan flush, four-state reset simulation,
+       TopMetal2 spacing
+     - r20
+     - pass (98.7%, 8 chains of 891 flops)
    * - idle and half-rate power against full load
-     - idle 8.1% (pass), half rate 61.9% against 60% (miss)
+     - r20
+     - idle 9.6%, half rate 59.4% against 60% (pass)
    * - views against the routed database and the budgets
+     - r20
      - pass, every port within 3 ps
 
-Sign-off of r14 used a 5 fF output load and no route on the inputs. The
-boundary above applies from the next run, and the view figures of r14
-already use it. Not checked at the block level:
+Sign-off of r20 used the boundary above. Not checked at the block level:
 
 - timing of the macro inside the chip, flat or through the models, and the
   chip's on-chip variation on the models' arcs
