@@ -155,24 +155,29 @@ global-route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 
 # repair on the extracted routed database and a new route, in ECO rounds: ECO=0 keeps the routed database
-# the second round starts from the first round's extracted wires with a wider setup margin, since a full reroute lengthens some nets again
-ECO ?= 2
+# later rounds start from the previous round's extracted wires with a wider setup margin, and a round that finds nothing open passes its database on unchanged
+ECO ?= 3
 export ECO_SLEW_MARGIN ?= 10
 export ECO_CAP_MARGIN ?= 20
 export ECO_SETUP_MARGIN ?= 0.1
 ECO1_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
 ECO2_SETUP_MARGIN ?= 0.3
+# hold margin of the ECO's repairs: r20's reroute took 0.066 ns from a scan link that the round had left at +0.03
+export ECO_HOLD_MARGIN ?= 0.06
 export ECO_NEIGHBOUR_REACH ?= 3.0
 export ECO_ROUTE ?= full
 # a register clock pin slower than this at the slow corner on the extracted wires gets a buffer beside it; r19 read 0.207 ns slow at a pin that sign-off read 171.5 ps at typical
 export ECO_SINK_SLEW ?= 0.15
+# a clock pin slower than this at the slow corner keeps a round open: the typical limit of 150 ps times r19's ratio of slow to typical slew (1.21) is 0.18 ns
+export ECO_CLOCK_PIN_OPEN ?= 0.17
 # latest clock arrival that the ECO keeps, slow corner with derates, under the specification's 2.7 ns
 export ECO_INSERTION_TARGET ?= 2.62
 FINAL_SOURCE := $(if $(filter 0,$(ECO)),5_2_route.odb,6_$(ECO)_eco.odb)
 export FINAL_SOURCE
 ECO_VARS := $(COMMON_VARS) SDC_FILE SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN \
-  HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_RATIO_MARGIN FILL_CELLS RCX_RULES \
-  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_NEIGHBOUR_REACH ECO_ROUTE ECO_SINK_SLEW ECO_INSERTION_TARGET CTS_SINK_BUFFER ANTENNA_ROUNDS
+  ECO_HOLD_MARGIN DETAILED_ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_RATIO_MARGIN FILL_CELLS RCX_RULES \
+  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_NEIGHBOUR_REACH ECO_ROUTE ECO_SINK_SLEW ECO_CLOCK_PIN_OPEN ECO_INSERTION_TARGET \
+  CTS_SINK_BUFFER ANTENNA_ROUNDS
 
 $(STAMPS)/eco: $(FLOW_BUILD)/5_2_route.odb FORCE
 	$(call stamp,$< flow/open.tcl flow/wire_rc.tcl flow/eco.tcl $(CONSTRAINTS),$(ECO_VARS))
@@ -183,14 +188,19 @@ $(FLOW_BUILD)/6_1_eco.odb: export ECO_SETUP_MARGIN = $(ECO1_SETUP_MARGIN)
 $(FLOW_BUILD)/6_1_eco.odb: $(STAMPS)/eco
 	$(call openroad_stage,eco)
 
-$(STAMPS)/eco2: $(FLOW_BUILD)/6_1_eco.odb FORCE
-	$(call stamp,$< flow/open.tcl flow/wire_rc.tcl flow/eco.tcl $(CONSTRAINTS),$(ECO_VARS))
+# rounds 2 and 3
+define eco_round
+$$(STAMPS)/eco$(1): $$(FLOW_BUILD)/6_$(2)_eco.odb FORCE
+	$$(call stamp,$$< flow/open.tcl flow/wire_rc.tcl flow/eco.tcl $$(CONSTRAINTS),$$(ECO_VARS))
 
-$(FLOW_BUILD)/6_2_eco.odb: export ECO_INPUT = 6_1_eco.odb
-$(FLOW_BUILD)/6_2_eco.odb: export ECO_OUTPUT = 6_2_eco.odb
-$(FLOW_BUILD)/6_2_eco.odb: export ECO_SETUP_MARGIN = $(ECO2_SETUP_MARGIN)
-$(FLOW_BUILD)/6_2_eco.odb: $(STAMPS)/eco2
-	$(call openroad_stage,eco,eco2)
+$$(FLOW_BUILD)/6_$(1)_eco.odb: export ECO_INPUT = 6_$(2)_eco.odb
+$$(FLOW_BUILD)/6_$(1)_eco.odb: export ECO_OUTPUT = 6_$(1)_eco.odb
+$$(FLOW_BUILD)/6_$(1)_eco.odb: export ECO_SETUP_MARGIN = $$(ECO2_SETUP_MARGIN)
+$$(FLOW_BUILD)/6_$(1)_eco.odb: $$(STAMPS)/eco$(1)
+	$$(call openroad_stage,eco,eco$(1))
+endef
+$(eval $(call eco_round,2,1))
+$(eval $(call eco_round,3,2))
 
 eco: $(FLOW_BUILD)/$(FINAL_SOURCE)
 

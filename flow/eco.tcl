@@ -23,6 +23,47 @@ foreach corner {slow fast} {
     [sta::total_negative_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
 }
 
+# the shift mode's scan links: scan_en freed and test_mode set, with the clock mux's clk_core input timed, so that the register domain runs on clk_core as in shift; hold does not depend on the period
+set clock_mux [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*" *clock_mux*]
+proc shift_timing {} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+  unset_disable_timing -from A1 -to X $::clock_mux
+}
+proc func_timing {} {
+  set_disable_timing -from A1 -to X $::clock_mux
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# a round whose database already meets setup, hold (func and shift), slew, capacitance, fanout and the clock pin slew changes nothing, so that a later round cannot give back what an earlier one closed
+proc slow_clock_pins {limit} {
+  set slow_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew < $limit} continue
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  return $slow_pins
+}
+shift_timing
+set shift_hold [sta::worst_slack -corner fast -min]
+func_timing
+set open_items {}
+if {[sta::worst_slack -corner slow -max] < 0} { lappend open_items setup }
+if {[sta::worst_slack -corner fast -min] < 0} { lappend open_items hold }
+if {$shift_hold < 0} { lappend open_items "shift hold" }
+if {[sta::max_slew_violation_count] > 0} { lappend open_items slew }
+if {[sta::max_capacitance_violation_count] > 0} { lappend open_items capacitance }
+if {[sta::max_fanout_violation_count] > 0} { lappend open_items fanout }
+if {[dict size [slow_clock_pins $::env(ECO_CLOCK_PIN_OPEN)]] > 0} { lappend open_items "clock pin slew" }
+if {[llength $open_items] == 0} {
+  puts "eco: nothing open (shift hold [format %.3f $shift_hold] ns), the database goes on unchanged"
+  write_db $build/$::env(ECO_OUTPUT)
+  exit
+}
+puts "eco: open: [join $open_items {, }] (shift hold [format %.3f $shift_hold] ns)"
+
 # every cell's master and place before the repair, to find what the repair touched
 remove_fillers
 set before [dict create]
@@ -31,17 +72,17 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# nets that the repair creates or changes take their wires from the incremental global route, and every other net keeps its extracted wires
+# without the estimate a new net has no wire at all and a split net keeps the whole of its old wire: r20's ECO judged a new fanout buffer on a net of 127 fF as unloaded and lost 0.5 ns on its paths after the reroute (run r21)
+estimate_parasitics -global_routing
+read_corner_spefs $folder
+
 # slew, capacitance and setup keep a margin, since a rerouted net can run longer than the wire it replaces
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint
 
 # slow clock pins
 # on the extracted wires some leaves reach registers with a slow edge, which sign-off holds to 150 ps at the typical corner, so such a register gets a buffer of its own beside it as in the clock tree stage
-set slow_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew < $::env(ECO_SINK_SLEW)} continue
-  dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
-}
+set slow_pins [slow_clock_pins $::env(ECO_SINK_SLEW)]
 set sink_buffers 0
 dict for {net pins} $slow_pins {
   set sum_x 0
@@ -124,18 +165,12 @@ foreach gate [$block getInsts] {
 puts "eco: $cap_removed balancing buffers removed in front of gates whose latest sink was past $::env(ECO_INSERTION_TARGET) ns"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -skip_buffer_removal
 
-# scan links
-# scan_en is freed and test_mode set, with the clock mux's clk_core input timed, so that the register domain runs on clk_core as in shift and the chain links into and out of it get their hold repair on the extracted wires; hold does not depend on the period
-set clock_mux [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*" *clock_mux*]
-unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
-unset_disable_timing -from A1 -to X $clock_mux
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -skip_buffer_removal
-set_disable_timing -from A1 -to X $clock_mux
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# scan links into and out of the register domain get their hold repair on the extracted wires in shift timing
+shift_timing
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -skip_buffer_removal
+func_timing
 
 # only new and resized cells move
 set changed 0
