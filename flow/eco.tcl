@@ -72,9 +72,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# nets that the repair creates or changes take their wires from the incremental global route, and every other net keeps its extracted wires
+# nets that the repair creates or changes take the placement estimate (the fitted wire RC), and every other net keeps its extracted wires
 # without the estimate a new net has no wire at all and a split net keeps the whole of its old wire: r20's ECO judged a new fanout buffer on a net of 127 fF as unloaded and lost 0.5 ns on its paths after the reroute (run r21)
-estimate_parasitics -global_routing
+# the global-route estimate is not used: the guides that a routed round leaves miss pins of some nets (EST-0026), and repair_design then stops with RSZ-0074 (run r21)
+estimate_parasitics -placement
 read_corner_spefs $folder
 
 # slew, capacitance and setup keep a margin, since a rerouted net can run longer than the wire it replaces
