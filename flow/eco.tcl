@@ -79,7 +79,57 @@ estimate_parasitics -placement
 read_corner_spefs $folder
 
 # slew, capacitance and setup keep a margin, since a rerouted net can run longer than the wire it replaces
+# the buffers that repair_design adds are sg13g2_buf_4 or stronger: an sg13g2_buf_1 that it had put on a fanout split across 640 um read 0.238 pF on the estimate and 0.337 pF extracted after the reroute, which cost 0.53 ns (r22, round 1)
+set_dont_use $::env(ECO_DESIGN_DONT_USE)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint
+unset_dont_use $::env(ECO_DESIGN_DONT_USE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# a slew miss that repair_design leaves gets a buffer a third of the way from its driver to its loads
+# repair_design left an sg13g2_xnor2_1 driving 367 um to one load at 2.92 ns against 2.507 (r20, r21), which no size of the cell mends
+set slew_buffers 0
+if {[sta::max_slew_violation_count] > 0} {
+  set report $folder/slew_violators.rpt
+  report_check_types -max_slew -violators > $report
+  set drivers [dict create]
+  foreach line [split [read [set file [open $report]]] "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    dict set drivers [get_full_name $net] 1
+  }
+  close $file
+  foreach name [dict keys $drivers] {
+    set db_net [$block findNet $name]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$db_net getITerms] {
+      set inst [$iterm getInst]
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isOutputSignal]} {
+        set driver [$inst getLocation]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [get_pins $pin_name]
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} continue
+    lassign $driver driver_x driver_y
+    set x [expr {$driver_x + ($sum_x / [llength $loads] - $driver_x) / 3.0}]
+    set y [expr {$driver_y + ($sum_y / [llength $loads] - $driver_y) / 3.0}]
+    insert_buffer -load_pins $loads -buffer_cell $::env(ECO_SLEW_BUFFER) -buffer_name eco_slew_buffer -net_name eco_slew_net \
+      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+    incr slew_buffers
+  }
+}
+puts "eco: $slew_buffers buffers on slew misses that repair_design left"
 
 # slow clock pins
 # on the extracted wires some leaves reach registers with a slow edge, which sign-off holds to 150 ps at the typical corner, so such a register gets a buffer of its own beside it as in the clock tree stage
