@@ -168,10 +168,10 @@ export ECO_NEIGHBOUR_REACH ?= 3.0
 export ECO_ROUTE ?= full
 # a register clock pin slower than this at the slow corner on the extracted wires gets a buffer beside it; r19 read 0.207 ns slow at a pin that sign-off read 171.5 ps at typical
 export ECO_SINK_SLEW ?= 0.15
-# cells that repair_design may not use in the ECO, so that its buffers can drive the wire that the estimate underrates
-export ECO_DESIGN_DONT_USE ?= sg13g2_buf_1 sg13g2_buf_2
+# cells that repair_design may not use in the ECO, so that its buffers can drive the wire that the estimate underrates; without the delay cells here it splits fanout with sg13g2_dlygate4sd3_1 (r23)
+export ECO_DESIGN_DONT_USE ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # buffer for a slew miss that repair_design leaves
-export ECO_SLEW_BUFFER ?= sg13g2_buf_4
+export ECO_BUFFER ?= sg13g2_buf_4
 # a clock pin slower than this at the slow corner keeps a round open: the typical limit of 150 ps times r19's ratio of slow to typical slew (1.21) is 0.18 ns
 export ECO_CLOCK_PIN_OPEN ?= 0.17
 # latest clock arrival that the ECO keeps, slow corner with derates, under the specification's 2.7 ns
@@ -180,7 +180,7 @@ FINAL_SOURCE := $(if $(filter 0,$(ECO)),5_2_route.odb,6_$(ECO)_eco.odb)
 export FINAL_SOURCE
 ECO_VARS := $(COMMON_VARS) SDC_FILE SHIFT_SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN \
   ECO_HOLD_MARGIN DETAILED_ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_RATIO_MARGIN FILL_CELLS RCX_RULES \
-  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_NEIGHBOUR_REACH ECO_ROUTE ECO_SINK_SLEW ECO_CLOCK_PIN_OPEN ECO_INSERTION_TARGET ECO_DESIGN_DONT_USE ECO_SLEW_BUFFER \
+  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_NEIGHBOUR_REACH ECO_ROUTE ECO_SINK_SLEW ECO_CLOCK_PIN_OPEN ECO_INSERTION_TARGET ECO_DESIGN_DONT_USE ECO_BUFFER \
   CTS_SINK_BUFFER ANTENNA_ROUNDS
 
 $(STAMPS)/eco: $(FLOW_BUILD)/5_2_route.odb FORCE

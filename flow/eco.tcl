@@ -80,6 +80,7 @@ read_corner_spefs $folder
 
 # slew, capacitance and setup keep a margin, since a rerouted net can run longer than the wire it replaces
 # the buffers that repair_design adds are sg13g2_buf_4 or stronger: an sg13g2_buf_1 that it had put on a fanout split across 640 um read 0.238 pF on the estimate and 0.337 pF extracted after the reroute, which cost 0.53 ns (r22, round 1)
+# with the small buffers barred, its result on r21's database started the setup repair at -0.49 ns instead of -1.93 (sessions in r23)
 set_dont_use $::env(ECO_DESIGN_DONT_USE)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -match_cell_footprint
 unset_dont_use $::env(ECO_DESIGN_DONT_USE)
@@ -124,7 +125,7 @@ if {[sta::max_slew_violation_count] > 0} {
     lassign $driver driver_x driver_y
     set x [expr {$driver_x + ($sum_x / [llength $loads] - $driver_x) / 3.0}]
     set y [expr {$driver_y + ($sum_y / [llength $loads] - $driver_y) / 3.0}]
-    insert_buffer -load_pins $loads -buffer_cell $::env(ECO_SLEW_BUFFER) -buffer_name eco_slew_buffer -net_name eco_slew_net \
+    insert_buffer -load_pins $loads -buffer_cell $::env(ECO_BUFFER) -buffer_name eco_slew_buffer -net_name eco_slew_net \
       -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
     incr slew_buffers
   }
