@@ -59,7 +59,8 @@ if {[sta::max_capacitance_violation_count] > 0} { lappend open_items capacitance
 if {[dict size [slow_clock_pins $::env(ECO_CLOCK_PIN_OPEN)]] > 0} { lappend open_items "clock pin slew" }
 if {[llength $open_items] == 0} {
   puts "eco: nothing open (shift hold [format %.3f $shift_hold] ns), the database goes on unchanged"
-  write_db $build/$::env(ECO_OUTPUT)
+  # the input file is copied, since the extraction above has dropped the router's minimum-area patches from this session's wires (r23: 16,489 Metal2 minimum-area misses at sign-off after write_db here)
+  file copy -force $build/$::env(ECO_INPUT) $build/$::env(ECO_OUTPUT)
   exit
 }
 puts "eco: open: [join $open_items {, }] (shift hold [format %.3f $shift_hold] ns)"
