@@ -198,3 +198,30 @@ parasitics, later ones on extracted parasitics.
      - 0
      - 0
      - 1,124,295
+   * - :doc:`r21_eco_estimate`
+     - cfb9953
+     - third ECO round on r20 with the estimate of edited nets, GDS and sign-off
+     - +0.081
+     - 0
+     - +0.006 (reg_ack output hold, shift)
+     - 0
+     - 0
+     - 1,125,721
+   * - :doc:`r22_eco_first_round`
+     - 937dfa1, cfb9953
+     - make signoff from a clean checkout, stopped after the first ECO round
+     - -0.435
+     - -1.38
+     - +0.017
+     - 0
+     - 0
+     - 
+   * - :doc:`r24_signoff_pass`
+     - 5f6786d
+     - fourth ECO round on r21, GDS and sign-off: SIGNOFF PASS
+     - +0.080
+     - 0
+     - +0.007 (reg_ack output hold, shift)
+     - 0
+     - 0
+     - 1,126,075

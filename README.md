@@ -142,8 +142,10 @@ and scan checks, and `signoff run --early` on the placed design (about 15
 minutes).
 
 Other targets, one for each stage: `make synth`, `make floorplan`, `make
-place`, `make cts`, `make global-route`, `make route`, `make eco` (two
-rounds by default, `ECO=0` keeps the routed database), `make final`, `make
+place`, `make cts`, `make global-route`, `make route`, `make eco` (up to
+three rounds by default; a round that finds setup, hold, slew, capacitance
+and clock pin slew met passes its database on unchanged, and `ECO=0` keeps
+the routed database), `make final`, `make
 gds`, `make views` (with their check) and `make power`. `make signoff`
 rebuilds every stage from a clean checkout to GDS and runs `signoff run
 --record` (which writes `runs/signoff.csv`) and the project's own scripts;
