@@ -71,7 +71,7 @@ edge toward the tuner, the equalizer codes on the east edge toward the
 equalizer control block, the register port, ``irq``, ``clk_reg`` and
 ``rst_reg_n`` on the north edge, and ``clk_core``, ``rst_core_n`` and the
 test ports on the south edge. The table below is generated from the abstract
-of run r20 by ``make pin-table RUN=r20`` (``scripts/view_check/pin_table.py``).
+of run r23 by ``make pin-table RUN=r23`` (``scripts/view_check/pin_table.py``).
 
 .. include:: integration_pins.inc
 
@@ -95,9 +95,9 @@ supply down to the crossings. The block's drop was measured with the feed
 that the sign-off power configuration assumes: horizontal TopMetal2 straps
 every 100 um over the macro, alternating VDD and VSS, so that each rail is
 fed every 200 um along its straps, at 280 points of ``VDD`` and 240 of
-``VSS`` on 40 of the 41 straps of each rail. In r20 the drop was 0.064% on
-``VDD`` (0.77 mV) and 0.054% on ``VSS`` (0.65 mV) with the workload's
-27.3 mW at the typical corner. A chip grid with a wider TopMetal2 pitch over
+``VSS`` on 40 of the 41 straps of each rail. In r23 the drop was 0.063% on
+``VDD`` (0.76 mV) and 0.051% on ``VSS`` (0.61 mV) with the workload's
+27.3 mW at the typical corner (r20: 0.064% and 0.054%). A chip grid with a wider TopMetal2 pitch over
 the macro must show the block's share again.
 
 TopMetal2
@@ -170,14 +170,15 @@ block's registers to the mean.
      - 0.455
      - 0.496
 
-Figures are from r20, as its view check read them from the routed database.
+Figures are from r20, as its view check read them from the routed database;
+the view check of r23, the signed-off release, read every port figure within
+26 ps of them and passed.
 In ``shift`` the register domain runs on ``clk_core`` through the clock mux,
 which adds its registers to ``clk_core``. The specification limits the
 insertion of ``clk_core`` to 2.7 ns at the slow corner, SRAM clock pins
 included. With the SDC's driving cell on the pin and 5% on-chip variation,
-the project's own measurement gave 2.669 ns in r20, at
-``u_back.rejected[37]`` (2.745 ns in r19, before the second ECO round took
-two balancing buffers out). ``clk_core`` presents 54 fF at its pin and ``clk_reg`` 18 fF in the
+the project's own measurement gave 2.677 ns in r23 (2.669 ns in r20, 2.745 ns
+in r19, before the ECO's insertion cap took two balancing buffers out). ``clk_core`` presents 54 fF at its pin and ``clk_reg`` 18 fF in the
 slow timing model of r20.
 ``clk_reg`` is asynchronous to ``clk_core``, and no path is timed between
 them apart from the register port's crossing inside the block.
@@ -294,9 +295,9 @@ the hold uncertainty. Output figures are at the 45 fF load.
      - 0.586
      - 0.505
 
-Figures are from the timing models of r20. The models hold no on-chip
-variation. With it, sign-off of r20 met hold from every port at the fast
-corner, with at least 173 ps on the sample inputs (``smp_valid``), so the
+Figures are from the timing models of r20; r23's view check read the same
+figures within 26 ps. The models hold no on-chip variation. With it,
+sign-off of r20 met hold from every port at the fast corner, with at least 173 ps on the sample inputs (``smp_valid``), so the
 tuner's samples need no margin beyond the 0 ns minimum input delay.
 
 ``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously. Their paths to
@@ -341,7 +342,7 @@ order on ``clk_core``, from ``scan_in[i]`` to ``scan_out[i]``, at up to
      - 891
      - 7,128
 
-The chains hold all 7,128 flops, as the scan flush test of r20 found them on
+The chains hold all 7,128 flops, as the scan flush test of r23 found them on
 the final netlist. The tester
 drives every input and strobes every output 16 ns from the mean ``clk_core``
 arrival, 40% of the 40 ns shift period. ``shift`` leaves ``scan_en`` free, so
@@ -355,7 +356,7 @@ BIST ports, so the memories are not tested at the chip level.
 Block-level checks
 ------------------
 
-``make signoff`` ran the sign-off command on r20 in both modes at the slow,
+``make signoff`` ran the sign-off command on r23 in both modes at the slow,
 fast and typical corners, and then the project's own scripts. ``make views``
 checks the views as the chip reads them: the LEF and both models are read
 into an empty top with the macro placed, the pins, obstruction and layers
@@ -371,43 +372,39 @@ figure to the routed database within 10 ps.
      - result
    * - LVS, routing, antennas, static IR drop, crossings, equivalence,
        gate-level simulation
-     - r20
+     - r23
      - pass
    * - DRC
-     - r20
+     - r23
      - pass
    * - setup in ``func`` at the slow corner
-     - r20
-     - -0.429 ns on 19 of 14,944 endpoints (-4.297 ns in total), worst
-       from ``u_back.u_tilt_fit.state[0]`` to
-       ``u_back.u_tilt_fit.pilot_level[2]``, with no port on the path
+     - r23
+     - +0.150 ns
    * - hold at the fast corner
-     - r20
-     - -0.036 ns on one endpoint in both modes, the scan data input of
-       ``u_front.u_bin_power.u_gate.enable`` from ``u_front.pass_final``,
-       with no port on the path
+     - r23
+     - +0.0136 ns in both modes; output hold of ``reg_ack`` in ``shift``
+       +0.0094 ns
    * - slew and capacitance of signal pins
-     - r20
-     - 2 pins over the slew limit at the slow corner in both modes
-       (``_134216_/B1`` 2.884 ns against 2.507 ns), capacitance met
+     - r23
+     - pass (worst slew ``u_coef`` ``A_MEN`` 0.551 ns against 0.595 ns)
    * - clock pin slew and capacitance
-     - r20
-     - pass
+     - r23
+     - pass (worst clock pin 110.79 ps at typical against 150 ps)
    * - clock insertion with on-chip variation
-     - r20
-     - 2.669 ns against 2.7 ns (pass)
+     - r23
+     - 2.677 ns against 2.7 ns (pass)
    * - flops behind clock gates, scan flush, four-state reset simulation,
        TopMetal2 spacing
-     - r20
+     - r23
      - pass (98.7%, 8 chains of 891 flops)
    * - idle and half-rate power against full load
-     - r20
+     - r23
      - idle 9.6%, half rate 59.4% against 60% (pass)
    * - views against the routed database and the budgets
-     - r20
+     - r23
      - pass, every port within 3 ps
 
-Sign-off of r20 used the boundary above. Not checked at the block level:
+Sign-off of r23 used the boundary above. Not checked at the block level:
 
 - timing of the macro inside the chip, flat or through the models, and the
   chip's on-chip variation on the models' arcs

@@ -216,6 +216,15 @@ parasitics, later ones on extracted parasitics.
      - 0
      - 0
      - 
+   * - :doc:`r23_signoff`
+     - 5f6786d, 59eb189
+     - make signoff continued from r22's routed database: three ECO rounds, GDS and sign-off: SIGNOFF PASS
+     - +0.150
+     - 0
+     - +0.009 (reg_ack output hold, shift)
+     - 0
+     - 0
+     - 1,126,029
    * - :doc:`r24_signoff_pass`
      - 5f6786d
      - fourth ECO round on r21, GDS and sign-off: SIGNOFF PASS

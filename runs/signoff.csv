@@ -2,16 +2,16 @@ name,figure,value
 amble_dlm,bench_dropped_frames,0
 amble_dlm,bench_frame_cycles,1536
 amble_dlm,bench_leveling_latency_cycles,1738
-amble_dlm,cell_area_um2,1.12429e+06
+amble_dlm,cell_area_um2,1.12603e+06
 amble_dlm,core_area_um2,2.84329e+06
 amble_dlm,die_area_um2,2.91833e+06
 amble_dlm,excepted_endpoints,352
 amble_dlm,exceptions,10
-amble_dlm,hold_slack_ns,-0.035599
+amble_dlm,hold_slack_ns,0.009401
 amble_dlm,max_delays_ns,10.8727
 amble_dlm,period_ns,7.2727
-amble_dlm,power_mw,27.316
-amble_dlm,setup_slack_ns,-0.429446
+amble_dlm,power_mw,27.2813
+amble_dlm,setup_slack_ns,0.150272
 amble_dlm,synth_cells,123209
 amble_dlm,timed_endpoints,45487
-amble_dlm,wire_length_um,3.80262e+06
+amble_dlm,wire_length_um,3.80392e+06

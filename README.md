@@ -10,44 +10,44 @@ code to the equalizer through a proportional-integral loop. It holds about
 63,000 cells at the floorplan, 7,128 of them scan flops, and eight SRAM
 macros on a 2092.25 by 1394.83 um die.
 
-![final layout of r20](runs/layout.png)
+![final layout of r23](runs/layout.png)
 
-The picture is the final layout of run r20: the four macro rows (named)
+The picture is the final layout of run r23: the four macro rows (named)
 with the two logic bands between them, cells coloured by unit, clock gates
 marked, routing density dimmed.
 
-The design is **not signed off**. Release 1.0 is the routed database of
-r20, and sign-off on it ends in SIGNOFF FAIL on the rows listed under
-[Open](#open).
+The design is **signed off**: `signoff run` ends in SIGNOFF PASS on the
+routed database of r23 (func and shift; slow, typical and fast corners),
+and every own script passes on it. Release 2.0 is that database; see
+[Release 2.0](#release) for how the run was made and what it was not.
 
 ## Targets
 
-Measured on run r20 (commit 98e5dbb: r19's `make signoff` from a clean
-checkout of 979df41, a second ECO round, then final stage, views, `signoff
-run --record` and the own scripts) unless a row names another run.
+Measured on run r23 (`make signoff` at 5f6786d and 59eb189, see
+[Release 2.0](#release)) unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| frame throughput (`bench_frame_cycles`) | at most 1,536 cycles | 1,536 | bench `workload`, r20 |
-| dropped frames | 0 | 0 | bench `workload`, r20 |
-| leveling latency | at most 2,400 cycles | 1,738 | bench `workload`, r20 |
-| cells (first estimate 30,000, corrected to about 55,000 logic cells and 7,000 scan flops at TRANSFORM_WIDTH 12 in r01) | sign-off size at most 90,000 | 63,419 cells at the floorplan (scan flops and ties included), 75,906 final with clock tree, repair and ECO | r20 |
-| outline | at most 2,918,400 um2, fixed at RTL freeze | 2092.245 x 1394.83 um (2,918,331 um2) | r20 |
-| starting utilization | 54% within half a point | 54.29% at the floorplan, 60.58% final | r20 |
-| setup, slow corner, 5% OCV | 0 ns | -0.429 ns on 19 endpoints (TNS -4.30 ns); best -0.358 ns on 3 in r19 | r20, r19 |
-| hold | 0 ns | -0.036 ns on one scan link at the fast corner; +0.012 ns in r19 | r20, r19 |
-| clock pin slew, typical | at most 150 ps | met on all 7,128 clock pins | r20 |
-| clock insertion delay, slow corner, SRAM pins included | at most 2.7 ns | 2.669 ns (r19: 2.745 ns) | r20 |
-| slew and capacitance | Liberty limits | 2 pins over on slew (2.884 ns against 2.507), capacitance met | r20 |
-| static IR drop per rail | at most 3% (block share 0.5%) | 0.064% on VDD, 0.054% on VSS | r20 |
-| DRC, LVS, routing, antennas | no violation | 0 | r20 |
-| flops behind clock gates | at least 85% | 98.7% | r20 |
-| idle standard-cell power | at most 15% of full load | 9.6% (2.754 of 28.596 mW) | final netlist and SPEF, typical corner, r20 |
-| half-rate standard-cell power | at most 60% of full load | 59.4% (16.998 of 28.596 mW); 61.9% in r14 | final netlist and SPEF, typical corner, r20 |
-| scan | eight balanced chains | 8 chains of 891 flops (7,128), flush passes on the final netlist | r20 |
-| TopMetal2 | nothing drawn, TM2.bR | no TopMetal2 shape, rule script passes | r20 |
-| four-state reset | no unknown control output | passes | r20 |
-| line and branch coverage | at least 90% | 97.7% of lines, 96.6% of branches | r20 |
+| frame throughput (`bench_frame_cycles`) | at most 1,536 cycles | 1,536 | bench `workload`, r23 |
+| dropped frames | 0 | 0 | bench `workload`, r23 |
+| leveling latency | at most 2,400 cycles | 1,738 | bench `workload`, r23 |
+| cells (first estimate 30,000, corrected to about 55,000 logic cells and 7,000 scan flops at TRANSFORM_WIDTH 12 in r01) | sign-off size at most 90,000 | 63,419 cells at the floorplan (scan flops and ties included), 76,010 final with clock tree, repair and ECO | r23 |
+| outline | at most 2,918,400 um2, fixed at RTL freeze | 2092.245 x 1394.83 um (2,918,331 um2) | r23 |
+| starting utilization | 54% within half a point | 54.29% at the floorplan, 60.64% final | r23 |
+| setup, slow corner, 5% OCV | 0 ns | +0.150 ns | r23 |
+| hold | 0 ns | +0.0136 ns at the fast corner (func and shift); reg_ack output hold in shift +0.0094 ns | r23 |
+| clock pin slew, typical | at most 150 ps | 110.79 ps worst, all 7,128 clock pins met | r23 |
+| clock insertion delay, slow corner, SRAM pins included | at most 2.7 ns | 2.677 ns | r23 |
+| slew and capacitance | Liberty limits | met; worst slew u_coef A_MEN 0.551 ns against 0.595, worst capacitance 32.6 fF against 64 | r23 |
+| static IR drop per rail | at most 3% (block share 0.5%) | 0.063% on VDD, 0.051% on VSS | r23 |
+| DRC, LVS, routing, antennas | no violation | 0 | r23 |
+| flops behind clock gates | at least 85% | 98.7% | r23 |
+| idle standard-cell power | at most 15% of full load | 9.6% (2.734 of 28.562 mW) | final netlist and SPEF, typical corner, r23 |
+| half-rate standard-cell power | at most 60% of full load | 59.4% (16.970 of 28.562 mW); 61.9% in r14 | final netlist and SPEF, typical corner, r23 |
+| scan | eight balanced chains | 8 chains of 891 flops (7,128), flush passes on the final netlist | r23 |
+| TopMetal2 | nothing drawn, TM2.bR | no TopMetal2 shape, rule script passes | r23 |
+| four-state reset | no unknown control output | passes | r23 |
+| line and branch coverage | at least 90% | 97.7% of lines, 96.6% of branches | r23 |
 
 Power figures use the kit's typical-corner Liberty for cells and SRAMs and
 the bench's activity over a window of each case (`scripts/power/README.rst`),
@@ -65,43 +65,59 @@ Closed:
   the self-checking testbench (`tb/`): all twelve runs pass on the RTL and on
   the synthesized and final netlists; coverage and both mutant bars are met
   and run in CI.
-- Every stage from synthesis to GDS and the hand-off views runs from `make
-  signoff` on a clean checkout (r19), with the sign-off command in both
-  modes at three corners and the project's own scripts.
+- Sign-off: SIGNOFF PASS on r23 (29 checks passed; frozen, rebuilt, levels,
+  faults and record not applicable), and on r24, a second database from a
+  fourth ECO round on r21.
 - Register port crossing (r17): the register bank runs from a clk_core copy
   of the request, so 352 endpoints are under exceptions instead of 3,956.
-- Half-rate power (r18, r19, r20), clock pin slew (r20), capacitance and the
-  sample-input hold miss of r14 (r19, r20).
-- DRC, LVS, routing, antennas, IR drop, crossings, equivalence, RTL match,
-  gate simulation, port budgets and skew pass in r20.
-- Every own script passes on r20: clock insertion (2.669 ns), starting
-  utilization (54.29%), gating share (98.7%), idle and half-rate power (9.6%
-  and 59.4%), scan flush, four-state reset, TopMetal2 rule and the view
-  check.
+- Setup and hold after the ECO's reroute (r21 to r23): the ECO had timed the
+  nets that its own repair made as bare pins, and now estimates them
+  (placement estimate, fitted wire RC) while every other net keeps its
+  extraction; `repair_design` in the ECO may not use the weakest buffers or
+  the delay cells; a slew miss that it leaves gets a buffer; a round with
+  nothing open passes its database on.
+- Half-rate power (r18 onwards), clock pin slew (r20 onwards), capacitance
+  and the sample-input hold miss of r14 (r19 onwards).
 
-<a id="open"></a>Open, each in `signoff/pending` with its figure and in
-`runs/` with its cause:
-- Setup -0.429 ns on 19 endpoints (TNS -4.30 ns) in r20, in
-  `u_back.u_tilt_fit`; the best was -0.358 ns on 3 endpoints in r19, on the
-  register bank's read data stage. Three ECOs with a full reroute (r14, r19,
-  r20) met setup on the old wires and lost 0.4 to 0.7 ns once every net was
-  routed again, each time on other long paths, and the incremental reroute
-  that keeps the other wires stalled on shorts (r16). The read data stage
-  spans the die from the window and level tables; a third register stage
-  near the tables is the fix that does not depend on the route.
-- Hold -0.036 ns on one scan link at the fast corner (func and shift), left
-  by the second ECO round's reroute (r19 met hold with +0.012 ns).
-- Slew 2.884 ns against 2.507 on one logic net at the slow corner (2 pins),
-  lengthened again by each full reroute.
+<a id="open"></a>Open and weak points (`signoff/pending` is empty):
+- The ECO still routes the whole design again in each round (`ECO_ROUTE =
+  full`); each full reroute gave back about 0.15 ns of the repair's own
+  estimate in r21, r23 and r24, and the incremental reroute stalled on shorts
+  in r16.
+- Thin margins in r23: hold +13.6 ps at the fast corner, the reg_ack output
+  hold in shift +9.4 ps, half-rate power 59.4% against 60%, clock
+  insertion 2.677 ns against 2.7.
+- `repair_design` strings buffers in series on long fanout nets (r22); the
+  setup repair sizes them but does not take them out.
+- `flow/cts.tcl` and `flow/eco.tcl` repeat the latest-sink and slow-sink code
+  (duplicates D8), left as run rather than refactored unrun.
+- `signoff run --release` (the release bars) had not finished on r23 when this commit was made.
 
-## Release 1.0
+<a id="release"></a>
+## Release 2.0
 
-Release 1.0 is the routed database of r20, built by the flow and RTL of
-commit 98e5dbb, with the documents of the commit that carries this note. It is
-**not signed off**: every open row above stands. `signoff run --release`,
-whose bars allow nothing open, was not run on it, since the full sign-off
-run already ends in SIGNOFF FAIL. The release holds what `make views` and `make
-power` build from the final database, none of it committed:
+Release 2.0 is the routed database of r23, built by the RTL and flow of
+59eb189, with the documents of the commit that carries this note. It is
+signed off: `signoff run` ends in SIGNOFF PASS and every own script
+passes on it.
+
+How r23 was made: `make signoff` began in a fresh checkout of 937dfa1 with
+an empty build folder (r22). Synthesis to detailed routing ran there; the
+checkout then moved to 5f6786d, whose inputs to those stages are the same,
+so the content stamps kept them, and the three ECO rounds, final stage,
+views and sign-off ran at 5f6786d. That sign-off failed on minimum-area
+rules because the third round, which found nothing open, had written its
+database after an extraction; 59eb189 makes such a round copy its input,
+and `make -o build/flow/6_1_eco.odb -o build/flow/6_2_eco.odb signoff` at
+59eb189 kept the first two rounds (which never reach that branch) and ran
+round 3, the final stage, GDS, views, `signoff run --record` and the own
+scripts. A single `make signoff` from an empty build folder at 59eb189 has
+not run; r19 and r22 show that the stages up to detailed routing repeat to
+the picosecond at 8 threads (`runs/r22_eco_first_round.rst`,
+`runs/r23_signoff.rst`).
+
+The release holds what `make views` and `make power` build from the final
+database, none of it committed:
 
 | file | content |
 |---|---|
@@ -114,11 +130,8 @@ power` build from the final database, none of it committed:
 | `check/view_check.rpt` | the views read as the chip reads them, against the routed database and the budgets |
 | `power/*.power.rpt`, `power/power.rpt` | idle, half-rate and full-load power |
 
-To produce it, r19 ran `make signoff` from a clean checkout of 979df41, the
-second ECO round ran `flow/eco.tcl` of 98e5dbb on r19's database, and `make
-signoff` at 98e5dbb built the final database, views, sign-off and own
-scripts from it (`runs/r19_signoff.rst`, `runs/r20_eco_round.rst`).
-`doc/integration.rst` gives what the chip needs to use it.
+`doc/integration.rst` gives what the chip needs to use it. Release 1.0
+(r20's database, not signed off) is superseded.
 
 ## RTL freeze
 
