@@ -1,5 +1,5 @@
-r23: make signoff of 5f6786d
-============================
+r23: make signoff at 5f6786d and 59eb189, SIGNOFF PASS
+=====================================================
 
 The checkout of :doc:`r22_eco_first_round` moved to 5f6786d, which differs
 from 937dfa1 only in ``flow/eco.tcl``, the ECO settings in the ``Makefile``
@@ -96,3 +96,12 @@ Own scripts::
 Margins that stay thin: hold +13.6 ps at the fast corner, the ``reg_ack``
 output hold in shift +9.4 ps, clock insertion 23 ps under its limit and half-rate power
 0.6 points under its own.
+
+Release bars
+------------
+
+``signoff run signoff/amble_dlm.toml --release -j 8`` then ran in the same
+checkout with its own output folder::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS amble_dlm: 30 passed; not applicable: frozen, rebuilt, levels, faults

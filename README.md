@@ -91,7 +91,6 @@ Closed:
   setup repair sizes them but does not take them out.
 - `flow/cts.tcl` and `flow/eco.tcl` repeat the latest-sink and slow-sink code
   (duplicates D8), left as run rather than refactored unrun.
-- `signoff run --release` (the release bars) had not finished on r23 when this commit was made.
 
 <a id="release"></a>
 ## Release 2.0
@@ -99,7 +98,9 @@ Closed:
 Release 2.0 is the routed database of r23, built by the RTL and flow of
 59eb189, with the documents of the commit that carries this note. It is
 signed off: `signoff run` ends in SIGNOFF PASS and every own script
-passes on it.
+passes on it, and `signoff run --release` on r23's checkout ended in SIGNOFF
+PASS as well (30 passed, the record check included; frozen, rebuilt, levels
+and faults not applicable, since the configuration lists none of them).
 
 How r23 was made: `make signoff` began in a fresh checkout of 937dfa1 with
 an empty build folder (r22). Synthesis to detailed routing ran there; the
