@@ -11,7 +11,10 @@ requirements and of the changed sections of the specification, without the
 RTL. Each of their cases was then traced through the RTL, which already
 behaves safely in all eight, so their fixes are to the text. Item D1 came up
 when the window's clock gate was split. The
-specification (:doc:`spec`, :doc:`interface`) carries every fix. The last
+specification (:doc:`spec`, :doc:`interface`) carries every fix. Items G1
+to G6 came from a reading of the requirements and of the changed sections
+for release 2.1's code range, without the RTL. The fix proposed for G2 would
+change the defined behaviour and was not adopted. The last
 column names the testbench run (``+case=NAME``) or flow run that covers the
 case.
 
@@ -378,3 +381,93 @@ case.
        can change its registers.
      - Not covered by a case, since every case loads the coefficients before
        the samples start. The assertions run in every case.
+   * - G1
+     - Order of the integrator limit and the proportional sum, and the code
+       that ``STATUS.RANGE`` tests. Gain range 0 to 800 with the loop
+       pinned (``Ig`` 3,276,800, code 800), ``KP_G`` 16, ``KI_G`` 8,
+       ``eg`` +40, then ``GAIN_MAX`` written 700. At the next update the
+       Loop section gives ``Ig`` 2,867,200 and ``rg`` = rne(2,867,840, 12)
+       = 700, so ``RANGE`` stays 0. The ``STATUS`` row said only "a code
+       before its range limit", which also reads as rne(3,277,760, 12) =
+       800 from the integrator before its limit, and sets ``RANGE``.
+     - medium
+     - The Loop section now says that the lines of an update run in order,
+       so ``rg`` and ``rt`` are formed from the integrators after their
+       limit, and the ``STATUS`` row names ``rg``, ``rt`` and the held code.
+     - ``range_narrow`` runs the loop-on narrowing, but its description
+       names only the codes, so ``STATUS.RANGE`` after that strobe is not
+       known to be checked. ``range_irq`` covers an rne result above 1023
+       with the range at reset.
+   * - G2
+     - The defined ``RANGE`` condition misses a loop held at a limit by
+       its integrator. Gain range 0 to 700, ``KP_G`` 0, ``KI_G`` 8, ``Ig``
+       at 2,867,200 and ``eg`` +40 at every dwell: ``rg`` is 700 at every
+       update and ``RANGE`` is never set, however long the amplifier stays
+       short of gain. With ``KP_G`` 16 it is set only when ``eg`` is 129 or
+       more. The narrowing of G1 sets ``RANGE`` with the loop off (held
+       code 800) and not with the loop on.
+     - medium
+     - Not adopted: release 2.1 keeps the condition as the change defines
+       it (the code before its limit), so ``RANGE`` reports codes that the
+       limit cut, not integrators that it holds. Firmware that must see a
+       loop held at a limit compares ``CODES`` with the range. A flag on
+       the integrators would need a register change of its own.
+     - No case, since the behaviour is as defined. ``range_pinned`` runs a
+       loop held at ``GAIN_MAX`` with ``KP_G`` above 0.
+   * - G3
+     - The Loop section said that each code and its integrator stay within
+       the range, against the rule that a range write never changes them.
+       With ``CTRL.EN`` 0 and ``eq_gain`` 800 left from a run, a write of
+       ``GAIN_MAX`` 700 leaves ``eq_gain`` and ``CODES`` at 800 until
+       ``CTRL.EN`` rises, and with the tuner stopped no strobe comes. After
+       a ``rst_core_n`` under a write of a gain range of 600 to 700, the
+       write performed after the release sets the range while ``eq_gain``
+       is 512. A check
+       written from "stay within" fails on both.
+     - medium
+     - The codes and integrators are now said to be limited at every strobe
+       and at the rise of ``CTRL.EN``. The Loop section adds that they can
+       lie outside a newly written range until then, and that the reset
+       codes are not limited before ``CTRL.EN`` rises.
+     - ``range_narrow`` (codes unmoved by the writes) and
+       ``range_core_reset`` (bring-up after the release). No case narrows
+       the range with ``CTRL.EN`` at 0.
+   * - G4
+     - Release 2.0 firmware on release 2.1. Release 2.0 ignored writes to
+       0x017, 0x018 and ``IRQ_EN[7]``, and nothing asked for reserved bits
+       to be written 0. Firmware that writes 0 over its register block sets
+       a gain and tilt range of 0 to 0, and the next rise of ``CTRL.EN``
+       loads codes of 0. Firmware that writes 0xFF to ``IRQ_EN`` gets
+       ``irq`` when, with the range at reset, ``KP_G`` 255, ``KI_G`` 0,
+       ``Ig`` 1000 codes and ``eg`` +2000 give ``rg`` 1125, where release
+       2.0 gave code 1023 and no ``irq``.
+     - medium
+     - The register map now asks for reserved bits to be written 0 and says
+       that release 2.0 firmware gets release 2.0's codes, strobes and
+       ``irq`` only if it writes 0 to ``IRQ_EN[7]`` and never writes 0x017
+       or 0x018, and that ``STATUS[7]`` can still read 1.
+     - ``range_resets`` checks the reset values that the claim rests on,
+       and the release 2.0 cases run on the release 2.1 bench with the range
+       at reset. None yet for writes of 0x017, 0x018 or ``IRQ_EN[7]`` by
+       release 2.0 firmware.
+   * - G5
+     - "``GAIN_RANGE`` reads 0x03FF0000 after reset in release 2.1" tells
+       the releases apart only after ``rst_core_n``. After ``rst_reg_n``
+       alone, or any time after a write, it reads the written value, and a
+       gain range of 0 to 0 reads 0 as in release 2.0.
+     - low
+     - The register map now names ``rst_core_n`` and says that the register
+       reads back what was last written.
+     - ``range_resets`` (0x03FF0000 after reset). None yet for a read after
+       ``rst_reg_n`` alone.
+   * - G6
+     - A reset in the hold-off of a range write. The row said that the
+       write takes effect after the dwell end and that its strobe keeps the
+       old range. Under ``rst_core_n`` the dwell end has no strobe, the
+       range returns to 0 to 1023 and the write is performed after the
+       release. Under ``rst_reg_n`` while ``STATE`` shows the dwell end in
+       flight, the write is dropped (C8), so the new range never applies.
+     - low
+     - The range hold-off row now gives the outcome for ``rst_core_n`` and
+       refers to the Resets section for ``rst_reg_n``.
+     - ``range_core_reset`` and ``range_port_reset``

@@ -352,8 +352,18 @@ Register map
 ------------
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes;
-every access is acknowledged. Reserved bits read 0. "W1C" bits are cleared
-by writing 1.
+every access is acknowledged. Reserved bits read 0 and are written as 0.
+"W1C" bits are cleared by writing 1.
+
+``GAIN_RANGE``, ``TILT_RANGE``, ``STATUS.RANGE`` and ``IRQ_EN[7]`` come with
+release 2.1. Release 2.0 reads 0 at 0x017 and 0x018 and in ``STATUS[7]`` and
+``IRQ_EN[7]``, and ignores writes to them. Firmware written for release 2.0
+gets the same codes, strobes and ``irq`` from release 2.1 only if it writes 0
+to ``IRQ_EN[7]`` and never writes 0x017 or 0x018, because the range then
+stays at its reset values. ``STATUS[7]`` can still read 1. Firmware can tell
+the releases apart by ``GAIN_RANGE`` after ``rst_core_n``, when it reads
+0x03FF0000 in release 2.1. Later it reads what was last written, which is 0
+for a gain range of 0 to 0.
 
 .. list-table::
    :header-rows: 1
@@ -388,11 +398,15 @@ by writing 1.
      - [0] ``DWELL`` a dwell ended; [1] ``ALARM`` a window alarm was set;
        [2] ``TABLE`` a window was rejected; [3] ``FIT`` a fit was invalid;
        [4] ``SPACING`` a sample was dropped for spacing; [5] ``ABANDON`` a
-       dwell was abandoned; [6] ``DROP`` a frame was dropped (all 0)
+       dwell was abandoned; [6] ``DROP`` a frame was dropped; [7] ``RANGE``
+       at a strobe, a gain or tilt code before its range limit lay outside
+       its range, the code being ``rg`` or ``rt`` of an update, formed from
+       the integrator after its limit (:doc:`spec`, Loop), or else the held
+       code (all 0)
    * - 0x005
      - ``IRQ_EN``
      - RW
-     - [6:0] ``irq`` is 1 while any ``STATUS`` bit with its enable bit is 1 (0)
+     - [7:0] ``irq`` is 1 while any ``STATUS`` bit with its enable bit is 1 (0)
    * - 0x006
      - ``ALARM0``
      - W1C
@@ -463,6 +477,14 @@ by writing 1.
      - ``ABANDON_COUNT``
      - RO
      - abandoned dwells, wrapping (0)
+   * - 0x017
+     - ``GAIN_RANGE``
+     - RW
+     - [9:0] ``GAIN_MIN`` (0), [25:16] ``GAIN_MAX`` (1023)
+   * - 0x018
+     - ``TILT_RANGE``
+     - RW
+     - [7:0] ``TILT_MIN`` (0), [23:16] ``TILT_MAX`` (255)
    * - 0x040 + w
      - ``WINDOW[w]``
      - RW
@@ -496,7 +518,8 @@ Firmware bring-up
 2. Write the 256 coefficient words (``COEF_LOW``, then ``COEF[k]``).
 3. Write ``HIST_CLEAR`` and wait until it reads 0.
 4. Write ``SEG_COUNT``, ``DWELL``, the window table, ``FIT_REF``, the
-   targets, the loop gains, ``CODE_INIT``, ``ALARM_CFG`` and ``IRQ_EN``.
+   targets, the loop gains, ``GAIN_RANGE`` and ``TILT_RANGE``,
+   ``CODE_INIT``, ``ALARM_CFG`` and ``IRQ_EN``.
 5. Set ``CTRL.EN`` (with ``LOOP`` and ``HIST`` as wanted). The monitor now
    waits for the tuner's first ``smp_start``, which begins segment 0.
 
@@ -532,14 +555,34 @@ Requests that meet
      - The write is held off, without acknowledge, while a dwell end is in
        flight, and takes effect after it. A dwell end never uses a half-old
        table.
+   * - ``GAIN_RANGE`` or ``TILT_RANGE`` write against a dwell end
+     - The write is held off, without acknowledge, while the dwell end is in
+       flight, and takes effect after it. The strobe of that dwell end
+       limits the codes to the old range, and the next strobe to the new
+       one. A ``rst_core_n`` in the hold-off ends the dwell end without a
+       strobe, and the write is performed after the release if ``reg_req``
+       is still 1. Under ``rst_reg_n`` the write has the outcome of any
+       held-off write (see `Resets`_).
+   * - ``GAIN_RANGE`` or ``TILT_RANGE`` write against the codes
+     - The write alone never changes ``eq_gain``, ``eq_tilt``, ``CODES`` or
+       the integrators. The next strobe limits them to the new range, with
+       an update or without one.
+   * - a minimum above its maximum
+     - Accepted as written. The limit ``min(max(v, MIN), MAX)`` then gives
+       the maximum, for the code and, in its own scale, for the integrator,
+       at every strobe and at the rise of ``CTRL.EN``. Every strobe sets
+       ``STATUS.RANGE``.
    * - ``WINDOW[w]`` write against the window's level
      - The write makes the level invalid and clears its fresh flag.
    * - ``STATUS``, ``ALARM0`` and ``ALARM1`` clear against a new event
      - A bit set by an event in the same cycle as its clear stays set.
    * - ``CTRL.EN`` from 0 to 1
      - Levels become invalid, fresh flags and ``STATE.FIT_VALID`` are
-       cleared, the loop integrators and codes are loaded from
-       ``CODE_INIT``, and the segment state becomes "no segment".
+       cleared, the loop integrators and codes are loaded at once from
+       ``CODE_INIT`` limited to the range as it stands
+       (``clamp(GAIN_INIT, GAIN_MIN, GAIN_MAX)`` and
+       ``clamp(TILT_INIT, TILT_MIN, TILT_MAX)``), and the segment state
+       becomes "no segment". ``STATUS.RANGE`` is not set by this load.
    * - accumulator store
      - Used only by the power pass, one frame at a time; firmware has no
        access.

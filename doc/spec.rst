@@ -7,7 +7,8 @@ channelizes the tuner's complex baseband into 256 bins, integrates bin power
 over a dwell, sums bins into up to 64 firmware-defined windows, converts the
 sums to log2 levels, fits level and slope over the pilot windows, and closes a
 proportional-integral loop on a 10-bit gain code and an 8-bit tilt code for
-the equalizer control block.
+the equalizer control block, within a code range that firmware sets for the
+board's amplifier.
 
 The core clock ``clk_core`` runs at 137.5 MHz (7.2727 ns). The register port
 has its own clock ``clk_reg`` at 20 MHz. Ports, registers and resets are
@@ -37,7 +38,8 @@ used throughout, and the reference model implements exactly these.
    * - ``usat(v, n)``
      - ``v`` clamped to ``[0, 2**n - 1]``
    * - ``clamp(v, lo, hi)``
-     - ``v`` clamped to ``[lo, hi]``
+     - ``min(max(v, lo), hi)``, which is ``v`` clamped to ``[lo, hi]``, and
+       ``hi`` when ``lo > hi``
    * - ``bitrev8(k)``
      - the eight bits of ``k`` in reverse order
    * - ``asr(v, s)``
@@ -269,8 +271,9 @@ centre of segment 0, and its level is ``y``. With ``u = x - FIT_REF``:
 The fit is invalid when ``D`` is 0, which happens with fewer than two distinct
 pilot frequencies. With no enabled pilot window every pilot is trivially
 fresh, so the fit runs at every dwell end and is invalid. An invalid fit sets ``STATUS.FIT``, clears
-``STATE.FIT_VALID``, and leaves ``FIT_LEVEL``, ``FIT_SLOPE`` and the codes as
-they were. A valid fit updates ``FIT_LEVEL`` and ``FIT_SLOPE`` and sets
+``STATE.FIT_VALID``, and leaves ``FIT_LEVEL``, ``FIT_SLOPE`` and the loop
+state as they were, apart from the range limit that the strobe applies (see
+`Loop`_). A valid fit updates ``FIT_LEVEL`` and ``FIT_SLOPE`` and sets
 ``STATE.FIT_VALID``. Every fit, valid or not, clears the fresh flag of every
 window. ``STATE.FIT_VALID`` is cleared when ``CTRL.EN`` goes from 0 to 1.
 
@@ -288,26 +291,73 @@ After a valid fit, and only then, the loop advances once if ``CTRL.LOOP`` is
 1. Because the fit waits until every pilot has been measured again, each
 pilot error is integrated once per measurement, however many segments or
 dwells pass in between. The gain integrator ``Ig`` has 12 fraction bits and
-the tilt integrator ``It`` has 16:
+the tilt integrator ``It`` has 16. Each code and its integrator are limited
+to the code range that firmware sets in ``GAIN_RANGE`` and ``TILT_RANGE``
+(``GAIN_MIN`` to ``GAIN_MAX`` and ``TILT_MIN`` to ``TILT_MAX``) at every
+strobe and at the rise of ``CTRL.EN``. An update is
 
 .. code-block:: text
 
    eg   = LEVEL_TARGET - fit_level
    et   = SLOPE_TARGET - fit_slope
-   Ig   = clamp(Ig + KI_G * eg, 0, 1023 * 2**12)
-   It   = clamp(It + KI_T * et, 0, 255 * 2**16)
-   gain = clamp(rne(Ig + KP_G * eg, 12), 0, 1023)
-   tilt = clamp(rne(It + KP_T * et, 16), 0, 255)
+   Ig   = clamp(Ig + KI_G * eg, GAIN_MIN * 2**12, GAIN_MAX * 2**12)
+   It   = clamp(It + KI_T * et, TILT_MIN * 2**16, TILT_MAX * 2**16)
+   rg   = rne(Ig + KP_G * eg, 12)
+   rt   = rne(It + KP_T * et, 16)
+   gain = clamp(rg, GAIN_MIN, GAIN_MAX)
+   tilt = clamp(rt, TILT_MIN, TILT_MAX)
 
-When ``CTRL.EN`` goes from 0 to 1, ``Ig`` and ``It`` are loaded with
-``GAIN_INIT * 2**12`` and ``TILT_INIT * 2**16``, and ``eq_gain`` and
-``eq_tilt`` with ``GAIN_INIT`` and ``TILT_INIT``. After reset they are 512
-and 128.
+The limit is ``min(max(v, MIN), MAX)`` for codes and integrators alike, so
+the maximum wins where firmware sets a minimum above it. The lines of an
+update run in order, so ``rg`` and ``rt`` are formed from the integrators
+after their limit. The integrators are limited in their own scale and
+therefore never wind up beyond the range.
+With the range at its reset values (0 to 1023 and 0 to 255) these are
+exactly the clamps to the formats of the codes.
+
+At a strobe without an update (``CTRL.LOOP`` is 0, or the dwell end gave no
+valid fit), the held codes and integrators are limited to the range as it
+stands at that strobe:
+
+.. code-block:: text
+
+   Ig   = clamp(Ig, GAIN_MIN * 2**12, GAIN_MAX * 2**12)
+   It   = clamp(It, TILT_MIN * 2**16, TILT_MAX * 2**16)
+   gain = clamp(gain, GAIN_MIN, GAIN_MAX)
+   tilt = clamp(tilt, TILT_MIN, TILT_MAX)
+
+With each minimum at most its maximum, every strobe therefore presents codes
+within the range, whether or not the loop advanced.
+
+When ``CTRL.EN`` goes from 0 to 1, the codes and integrators are loaded at
+once with ``CODE_INIT`` limited to the range as it then stands:
+``eq_gain = clamp(GAIN_INIT, GAIN_MIN, GAIN_MAX)``,
+``eq_tilt = clamp(TILT_INIT, TILT_MIN, TILT_MAX)``, ``Ig = eq_gain * 2**12``
+and ``It = eq_tilt * 2**16``. After reset they are 512 and 128. Apart from
+this load, the codes change only at a strobe. A write of ``GAIN_RANGE`` or
+``TILT_RANGE`` alone never changes them, so they can lie outside a newly
+written range until the next strobe, or until the rise of ``CTRL.EN`` while
+no dwell ends. The reset codes are likewise not limited before ``CTRL.EN``
+rises. A range write that meets a dwell end is held off like the other loop
+settings (see `Dwell-end order`_).
+
+``STATUS.RANGE`` is set at a strobe where, for gain or tilt, the code before
+the range limit lies outside ``[MIN, MAX]``, that is, below ``MIN`` or above
+``MAX``. At an update that code is ``rg`` or ``rt``, which has not been
+clamped to the code's format, so with the range at its reset values an rne
+result below 0, or above 1023 for gain or 255 for tilt, sets
+``STATUS.RANGE``. At a strobe without an update it is the held code. Where a minimum is above its maximum
+no value lies in the range, so every strobe sets ``STATUS.RANGE``.
 
 ``eq_strobe`` pulses for one core cycle at the end of every complete dwell,
 after the codes of that dwell are on ``eq_gain`` and ``eq_tilt``, whether the
 codes moved or not. ``STATUS.DWELL`` is set with it and ``DWELL_COUNT``
 counts it.
+
+The code range, ``STATUS.RANGE`` and ``IRQ_EN[7]`` come with release 2.1.
+Release 2.0 reads 0 at 0x017 and 0x018, in ``STATUS[7]`` and in
+``IRQ_EN[7]``, and ignores writes to them. Its loop behaves as release 2.1
+with the range at its reset values, without ``STATUS.RANGE``.
 
 Alarms and histograms
 ---------------------
@@ -341,10 +391,10 @@ Dwell-end order
 
 At the end of a dwell the steps run in this order: last-frame power pass and
 window sums, levels, fit, loop, ``eq_strobe``, alarms and histograms. Register
-writes that change their inputs (``WINDOW``, the targets, gains, ``FIT_REF``
-and the alarm settings) are held off while a dwell end is in flight, and
-take effect after it. ``CTRL.LOOP`` and ``CTRL.HIST`` are not held off, and
-a dwell end uses the value at the step that reads it. Alarm and histogram
+writes that change their inputs (``WINDOW``, the targets, gains, ``FIT_REF``,
+the code range and the alarm settings) are held off while a dwell end is in
+flight, and take effect after it. ``CTRL.LOOP`` and ``CTRL.HIST`` are not
+held off, and a dwell end uses the value at the step that reads it. Alarm and histogram
 updates end within 3,000 cycles of the dwell's last sample.
 
 Frame schedule

@@ -248,19 +248,38 @@ def fit(points):
 
 # loop
 
-def loop_update(gain_integral, tilt_integral, fit_level, fit_slope,
-                level_target, slope_target, loop_gains):
+GAIN_FULL_RANGE = (0, 1023)
+TILT_FULL_RANGE = (0, 255)
+
+
+def outside(value, low, high):
+    """True where value is not in [low, high], which holds for every value when low > high."""
+    return value < low or value > high
+
+
+def loop_rounded(gain_integral, tilt_integral, fit_level, fit_slope, level_target, slope_target,
+                 loop_gains, gain_range=GAIN_FULL_RANGE, tilt_range=TILT_FULL_RANGE):
+    """Returns the limited integrators and the rne results before the range limit."""
     kp_gain = loop_gains & 0xFF
     ki_gain = (loop_gains >> 8) & 0xFF
     kp_tilt = (loop_gains >> 16) & 0xFF
     ki_tilt = (loop_gains >> 24) & 0xFF
     gain_error = level_target - fit_level
     tilt_error = slope_target - fit_slope
-    gain_integral = clamp(gain_integral + ki_gain * gain_error, 0, 1023 << 12)
-    tilt_integral = clamp(tilt_integral + ki_tilt * tilt_error, 0, 255 << 16)
-    gain = clamp(rne(gain_integral + kp_gain * gain_error, 12), 0, 1023)
-    tilt = clamp(rne(tilt_integral + kp_tilt * tilt_error, 16), 0, 255)
-    return gain_integral, tilt_integral, gain, tilt
+    gain_integral = clamp(gain_integral + ki_gain * gain_error, gain_range[0] << 12, gain_range[1] << 12)
+    tilt_integral = clamp(tilt_integral + ki_tilt * tilt_error, tilt_range[0] << 16, tilt_range[1] << 16)
+    gain_rounded = rne(gain_integral + kp_gain * gain_error, 12)
+    tilt_rounded = rne(tilt_integral + kp_tilt * tilt_error, 16)
+    return gain_integral, tilt_integral, gain_rounded, tilt_rounded
+
+
+def loop_update(gain_integral, tilt_integral, fit_level, fit_slope, level_target, slope_target,
+                loop_gains, gain_range=GAIN_FULL_RANGE, tilt_range=TILT_FULL_RANGE):
+    gain_integral, tilt_integral, gain_rounded, tilt_rounded = loop_rounded(
+        gain_integral, tilt_integral, fit_level, fit_slope, level_target, slope_target,
+        loop_gains, gain_range, tilt_range)
+    return (gain_integral, tilt_integral, clamp(gain_rounded, *gain_range),
+            clamp(tilt_rounded, *tilt_range))
 
 
 # alarms and histograms
@@ -307,6 +326,8 @@ SAMPLE_COUNT = 0x013
 FRAME_COUNT = 0x014
 DWELL_COUNT = 0x015
 ABANDON_COUNT = 0x016
+GAIN_RANGE = 0x017
+TILT_RANGE = 0x018
 WINDOW = 0x040
 LEVEL = 0x080
 COEF = 0x100
@@ -327,6 +348,18 @@ STATUS_FIT = 1 << 3
 STATUS_SPACING = 1 << 4
 STATUS_ABANDON = 1 << 5
 STATUS_DROP = 1 << 6
+STATUS_RANGE = 1 << 7
+
+GAIN_RANGE_RESET = 1023 << 16
+TILT_RANGE_RESET = 255 << 16
+GAIN_RANGE_MASK = 0x03FF03FF
+TILT_RANGE_MASK = 0x00FF00FF
+
+# writes that wait while a dwell end is in flight
+HELD_OFF = {LEVEL_TARGET, SLOPE_TARGET, FIT_REF, LOOP_GAINS, ALARM_CFG, GAIN_RANGE, TILT_RANGE}
+HELD_OFF.update(range(WINDOW, WINDOW + 64))
+
+RELEASES = ("2.0", "2.1")
 
 WINDOW_MASK = 0x810FFFFF
 LEVEL_VALID = 1 << 31
@@ -336,10 +369,14 @@ MIN_SPACING = 6
 
 
 class AmbleModel:
-    def __init__(self, width=16):
+    def __init__(self, width=16, release="2.1"):
         if not 12 <= width <= 16:
             raise ValueError("TRANSFORM_WIDTH must be 12 to 16")
+        if release not in RELEASES:
+            raise ValueError(f"release must be one of {', '.join(RELEASES)}")
         self.width = width
+        self.release = release
+        self.ranged = release != "2.0"
         self.coef = [None] * 256
         self.hist_min = [None] * 1024
         self.hist_max = [None] * 1024
@@ -363,6 +400,8 @@ class AmbleModel:
         self.fit_ref = 0
         self.loop_gains = 0
         self.code_init = 512 | 128 << 16
+        self.gain_range = GAIN_RANGE_RESET
+        self.tilt_range = TILT_RANGE_RESET
         self.fit_level = 0
         self.fit_slope = 0
         self.fit_valid = False
@@ -418,7 +457,7 @@ class AmbleModel:
         elif address == STATUS:
             self.status &= ~data
         elif address == IRQ_EN:
-            self.irq_en = data & 0x7F
+            self.irq_en = data & (0xFF if self.ranged else 0x7F)
         elif address == ALARM0:
             self.alarm &= ~data
         elif address == ALARM1:
@@ -433,6 +472,10 @@ class AmbleModel:
             self.loop_gains = data
         elif address == CODE_INIT:
             self.code_init = data & 0x00FF03FF
+        elif address == GAIN_RANGE and self.ranged:
+            self.gain_range = data & GAIN_RANGE_MASK
+        elif address == TILT_RANGE and self.ranged:
+            self.tilt_range = data & TILT_RANGE_MASK
         elif address == ALARM_CFG:
             self.alarm_cfg = data & 0xFFFFF
         elif address == COEF_LOW:
@@ -450,12 +493,10 @@ class AmbleModel:
         self.level_fresh = [False] * 64
         self.fit_valid = False
         self.fit_seen = False
-        gain_init = self.code_init & 0x3FF
-        tilt_init = (self.code_init >> 16) & 0xFF
-        self.gain_integral = gain_init << 12
-        self.tilt_integral = tilt_init << 16
-        self.gain = gain_init
-        self.tilt = tilt_init
+        self.gain = clamp(self.code_init & 0x3FF, *self.gain_limits)
+        self.tilt = clamp((self.code_init >> 16) & 0xFF, *self.tilt_limits)
+        self.gain_integral = self.gain << 12
+        self.tilt_integral = self.tilt << 16
         # a dwell left open when CTRL.EN fell is dropped here and is not counted as abandoned
         self.segment = None
         self._clear_segment()
@@ -499,6 +540,10 @@ class AmbleModel:
             return self.code_init, full
         if address == CODES:
             return self.gain | self.tilt << 16, full
+        if address == GAIN_RANGE and self.ranged:
+            return self.gain_range, full
+        if address == TILT_RANGE and self.ranged:
+            return self.tilt_range, full
         if address == FIT_LEVEL:
             return self.fit_level & full, full
         if address == FIT_SLOPE:
@@ -538,6 +583,14 @@ class AmbleModel:
     @property
     def irq(self):
         return bool(self.status & self.irq_en)
+
+    @property
+    def gain_limits(self):
+        return self.gain_range & 0x3FF, (self.gain_range >> 16) & 0x3FF
+
+    @property
+    def tilt_limits(self):
+        return self.tilt_range & 0xFF, (self.tilt_range >> 16) & 0xFF
 
     def hist_word(self, address):
         """The whole 64-bit histogram word behind a HIST_LOW address, without clearing it."""
@@ -651,6 +704,7 @@ class AmbleModel:
 
     def _dwell_end(self, segment, totals):
         record = {"segment": segment, "accepted": [], "rejected": [], "fit": "none"}
+        gain_code, tilt_code = self.gain, self.tilt
 
         # sums and levels
         verdict = window_walk(self.windows, segment)
@@ -689,11 +743,22 @@ class AmbleModel:
                 # loop
                 if self.loop:
                     (self.gain_integral, self.tilt_integral,
-                     self.gain, self.tilt) = loop_update(
+                     gain_code, tilt_code) = loop_rounded(
                         self.gain_integral, self.tilt_integral, self.fit_level, self.fit_slope,
                         to_signed(self.level_target, 20), to_signed(self.slope_target, 24),
-                        self.loop_gains)
+                        self.loop_gains, self.gain_limits, self.tilt_limits)
             self.level_fresh = [False] * 64
+
+        # range limit, on the rne results after an update and on the held codes otherwise
+        gain_low, gain_high = self.gain_limits
+        tilt_low, tilt_high = self.tilt_limits
+        record["rounded"] = (gain_code, tilt_code)
+        if self.ranged and (outside(gain_code, gain_low, gain_high) or outside(tilt_code, tilt_low, tilt_high)):
+            self.status |= STATUS_RANGE
+        self.gain = clamp(gain_code, gain_low, gain_high)
+        self.tilt = clamp(tilt_code, tilt_low, tilt_high)
+        self.gain_integral = clamp(self.gain_integral, gain_low << 12, gain_high << 12)
+        self.tilt_integral = clamp(self.tilt_integral, tilt_low << 16, tilt_high << 16)
 
         # strobe
         self.strobes.append((self.gain, self.tilt))

@@ -14,8 +14,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from amble_model import (  # noqa: E402
     ABANDON_COUNT, ALARM0, ALARM1, ALARM_CFG, CODE_INIT, CODES, COEF, COEF_LOW, CTRL,
     CTRL_EN, CTRL_HIST, CTRL_HIST_CLEAR, CTRL_LOOP, DWELL, DWELL_COUNT, FIT_LEVEL,
-    FIT_REF, FIT_SLOPE, FRAME_COUNT, HIST_LOW, ID, IRQ_EN, LEVEL, LEVEL_TARGET,
-    LOOP_GAINS, SAMPLE_COUNT, SEG_COUNT, SLOPE_TARGET, STATE, STATUS, WINDOW,
+    FIT_REF, FIT_SLOPE, FRAME_COUNT, GAIN_RANGE, GAIN_RANGE_RESET, HELD_OFF, HIST_LOW, ID,
+    IRQ_EN, LEVEL, LEVEL_TARGET, LOOP_GAINS, SAMPLE_COUNT, SEG_COUNT, SLOPE_TARGET, STATE,
+    STATUS, STATUS_RANGE, TILT_RANGE, TILT_RANGE_RESET, WINDOW,
     AmbleModel, window_raw,
 )
 
@@ -31,7 +32,11 @@ OP_WAIT_CYCLES = 0x05
 OP_START_SAMPLES = 0x06
 OP_WAIT_SAMPLES_DONE = 0x07
 OP_POLL = 0x08
+OP_WRITE_RESET = 0x09
 OP_END = 0xFF
+
+RESET_CORE = 1
+RESET_PORT = 2
 
 # Timing bounds of the bench and the block, in core cycles. A register access takes about six
 # clk_reg cycles (41 core cycles), and the bounds leave room for a slower bench. Alarm and
@@ -50,6 +55,12 @@ BUSY_BEFORE = 4000
 CLEAR_CYCLES = 600
 ZONE_SAMPLES = 500
 ZONE_CYCLES = 3000
+
+# A reset under a write is asserted a whole number of clk_reg cycles (6.875 core cycles) after
+# the edge that launches the request, and held for the interface's minimum length (55 cycles).
+REG_CYCLE_MIN = 6
+REG_CYCLE_MAX = 7
+RESET_CYCLES = 55
 
 FULL = 0xFFFFFFFF
 W1C_ADDRESSES = (STATUS, ALARM0, ALARM1)
@@ -102,9 +113,9 @@ class Engine:
     # that window. The checks at the end reject any read or write whose outcome would depend
     # on where in its window it lands.
 
-    def __init__(self, name, width=16):
+    def __init__(self, name, width=16, release="2.1"):
         self.name = name
-        self.model = AmbleModel(width)
+        self.model = AmbleModel(width, release)
         self.lines = []
         self.samples = []
         self.changes = {}
@@ -120,6 +131,7 @@ class Engine:
         self.exhausted = False
         self.strobes_seen = 0
         self.register_accesses = 0
+        self.cancelled = []
 
     # sample stream
 
@@ -190,7 +202,7 @@ class Engine:
             self._change(address, (1 << 64) - 1, "post", time, dwell)
         elif address == STATUS:
             self._change(address, bits & 0x30, "sample", time, dwell)
-            self._change(address, bits & 0x0D, "pre", time, dwell)
+            self._change(address, bits & (0x0D | STATUS_RANGE), "pre", time, dwell)
             self._change(address, bits & 0x02, "post", time, dwell)
         elif address == STATE:
             self._change(address, bits & 0xF4, "sample", time, dwell)
@@ -248,6 +260,85 @@ class Engine:
         self._emit(OP_WRITE, address, data, 0, 0, note)
         self.register_accesses += 1
         self._step(ACCESS_MIN, ACCESS_MAX, ACCESS_TYPICAL)
+
+    def _in_flight(self, address, kind, latest):
+        """The dwell end that a write launched now meets, checked to be in flight until latest."""
+        if not self.started or not self.dwells:
+            raise CaseError(f"{self.name}: {kind} write {address:#05x} without a dwell end")
+        if address not in HELD_OFF:
+            raise CaseError(f"{self.name}: {address:#05x} is not held off by a dwell end")
+        number = len(self.dwells)
+        _, time, _ = self.dwells[-1]
+        if not time < self.low or latest > time + STROBE_EARLIEST:
+            raise CaseError(f"{self.name}: {kind} write {address:#05x} at {self.low}..{self.high} "
+                            f"is not inside the dwell end at {time}")
+        return number, time
+
+    def write_held(self, address, data, note=""):
+        self._feed_until(self.low)
+        number, time = self._in_flight(address, "held", self.high + ACCESS_MAX)
+        self.accesses.append({
+            "kind": "write", "address": address, "data": data & FULL, "mask": FULL,
+            "low": self.low, "high": max(self.high, time + POST_END) + ACCESS_MAX,
+            "seen": self.strobes_seen, "race": None, "note": note, "started": True,
+            "enabled": self.model.enable, "held": number,
+        })
+        self.model.write(address, data)
+        self._emit(OP_WRITE, address, data, 0, 0, note)
+        self.register_accesses += 1
+
+        # acknowledged once the dwell end is done
+        self.low = max(self.low + ACCESS_MIN, time + STROBE_EARLIEST)
+        self.high = max(self.high, time + POST_END) + ACCESS_MAX
+        self.typical = max(self.typical, time + STROBE_TYPICAL) + ACCESS_TYPICAL
+
+    def write_reset(self, address, data, resets, edges, note=""):
+        self._feed_until(self.low)
+        assertion_high = self.high + (edges + 1) * REG_CYCLE_MAX
+        number, time = self._in_flight(address, "reset", assertion_high + SAMPLE_SETTLE)
+        self.accesses.append({
+            "kind": "reset", "address": address, "data": data & FULL, "mask": FULL,
+            "low": self.low, "high": assertion_high + RESET_CYCLES + ACCESS_MAX,
+            "seen": self.strobes_seen, "race": None, "note": note, "started": True,
+            "held": number, "resets": resets,
+        })
+        if resets == RESET_CORE:
+            self._core_reset()
+            self.accesses[-1]["held"] = number - 1
+
+            # the request is still up at the release, so the core performs it after the reset
+            self.model.write(address, data)
+        elif resets != RESET_PORT:
+            raise CaseError(f"{self.name}: reset kind {resets} has no case")
+        self._emit(OP_WRITE_RESET, address, data, 0, resets | edges << 8, note)
+        self.register_accesses += 1
+
+        low = self.low + edges * REG_CYCLE_MIN + RESET_CYCLES
+        if resets == RESET_CORE:
+            low += ACCESS_MIN
+        self.low = low
+        self.high = assertion_high + RESET_CYCLES + ACCESS_MAX
+        self.typical += edges * REG_CYCLE_MAX + RESET_CYCLES + ACCESS_TYPICAL
+
+    def _core_reset(self):
+        """rst_core_n while the last dwell end is in flight: that dwell end never strobes."""
+        model = self.model
+        if len(model.strobes) != len(self.dwells):
+            raise CaseError(f"{self.name}: strobes and dwell ends out of step at the core reset")
+        index, time, _ = self.dwells.pop()
+        self.samples[index].dwell_last = False
+        self.cancelled.append((index, time, self.low))
+        model.strobes.pop()
+        model.reset_core()
+
+        # the histogram store keeps words that mean nothing after a core reset
+        model.hist_min = [None] * 1024
+        model.hist_max = [None] * 1024
+
+        # nothing that the reset cleared can reach a later access
+        for changes in self.changes.values():
+            for change in changes:
+                change.high = min(change.high, self.low)
 
     def read(self, address, note="", mask=FULL):
         if self.started:
@@ -344,6 +435,9 @@ class Engine:
                 problems += self._hazards(access, address, access["data"])
             if COEF <= address < COEF + 256 or address == COEF_LOW:
                 problems.append("coefficient write while samples may run")
+            if access["kind"] == "reset" or "held" in access:
+                problems += self._held(access)
+                continue
             if address in (DWELL, SEG_COUNT) and access["enabled"]:
                 problems.append("DWELL or SEG_COUNT written while enabled")
             if address not in (IRQ_EN, CODE_INIT):
@@ -379,18 +473,29 @@ class Engine:
         problems = []
         low, high = access["low"], access["high"]
         last = len(self.samples) - 1
-        for index, time, _ in self.dwells:
+        ends = [(index, time, None) for index, time, _ in self.dwells] + self.cancelled
+        for index, time, cut in ends:
             zone_low = self.samples[max(index - ZONE_SAMPLES, 0)].time
             following = self.samples[index + 1].time if index < last else None
             if following is None or following > time + ZONE_CYCLES:
                 zone_high = time + ZONE_CYCLES
             else:
                 zone_high = max(time + ZONE_CYCLES, self.samples[min(index + ZONE_SAMPLES, last)].time)
+            if cut is not None:
+                zone_high = min(zone_high, cut)
             if zone_low <= high and zone_high >= low:
                 problems.append(
                     f"write {access['address']:#05x} ({access['note']}) at {low}..{high} "
                     f"is near the dwell end at sample {index}")
         return problems
+
+    def _held(self, access):
+        """A held-off write must have ended before the next dwell end starts."""
+        number = access["held"]
+        if len(self.dwells) > number and self.dwells[number][1] <= access["high"]:
+            return [f"write {access['address']:#05x} ({access['note']}) held off until "
+                    f"{access['high']} meets the next dwell end at {self.dwells[number][1]}"]
+        return []
 
     def _enable_change(self, access):
         problems = []
@@ -540,7 +645,8 @@ def width_level(engine, level):
 
 
 def bring_up(engine, segments, dwell, windows, fit_ref=0, level_target=0, slope_target=0,
-             gains=0, code_init=(512, 128), alarm_limit=0xFFFF, hist_shift=6, irq_en=0):
+             gains=0, code_init=(512, 128), alarm_limit=0xFFFF, hist_shift=6, irq_en=0,
+             gain_range=None, tilt_range=None):
     load_coefficients(engine)
     engine.write(CTRL, CTRL_HIST_CLEAR, "clear the histogram store")
     engine.poll(CTRL, 0, CTRL_HIST_CLEAR, 16, "wait for the clear", typical=300)
@@ -552,9 +658,17 @@ def bring_up(engine, segments, dwell, windows, fit_ref=0, level_target=0, slope_
     engine.write(LEVEL_TARGET, width_level(engine, level_target) & 0xFFFFF, "LEVEL_TARGET")
     engine.write(SLOPE_TARGET, slope_target & 0xFFFFFF, "SLOPE_TARGET")
     engine.write(LOOP_GAINS, gains, "LOOP_GAINS")
+    if gain_range is not None:
+        engine.write(GAIN_RANGE, range_word(*gain_range), f"gain range {gain_range[0]} to {gain_range[1]}")
+    if tilt_range is not None:
+        engine.write(TILT_RANGE, range_word(*tilt_range), f"tilt range {tilt_range[0]} to {tilt_range[1]}")
     engine.write(CODE_INIT, code_init[0] | code_init[1] << 16, "CODE_INIT")
     engine.write(ALARM_CFG, alarm_limit | hist_shift << 16, "ALARM_CFG")
     engine.write(IRQ_EN, irq_en, "IRQ_EN")
+
+
+def range_word(low, high):
+    return low | high << 16
 
 
 def read_levels(engine, indices):
@@ -1141,6 +1255,11 @@ def case_resets(engine):
         (WINDOW, 0), (WINDOW + 63, 0), (LEVEL, 0), (LEVEL + 63, 0), (COEF, 0),
         (0x017, 0), (0x0C0, 0), (0x200, 0), (0xFFF, 0),
     ]
+    all_ones = [FIT_REF, CODE_INIT, ALARM_CFG, WINDOW + 63, IRQ_EN, DWELL]
+    if engine.model.ranged:
+        slot = reset_values.index((0x017, 0))
+        reset_values[slot:slot + 1] = [(GAIN_RANGE, GAIN_RANGE_RESET), (TILT_RANGE, TILT_RANGE_RESET), (0x019, 0)]
+        all_ones += [GAIN_RANGE, TILT_RANGE]
     for address, value in reset_values:
         data, _ = engine.read(address, f"reset value of {address:#05x}")
         if data != value:
@@ -1150,9 +1269,12 @@ def case_resets(engine):
     engine.read(ID, "ID")
     engine.write(0x020, FULL, "unlisted address")
     engine.read(0x020, "unlisted address reads 0")
-    for address in (FIT_REF, CODE_INIT, ALARM_CFG, WINDOW + 63, IRQ_EN, DWELL):
+    for address in all_ones:
         engine.write(address, FULL, "all ones")
         engine.read(address, "reserved bits read 0")
+    if engine.model.ranged:
+        engine.write(GAIN_RANGE, GAIN_RANGE_RESET, "gain range back to 0 to 1023")
+        engine.write(TILT_RANGE, TILT_RANGE_RESET, "tilt range back to 0 to 255")
 
     band = Band(seed=11)
     band.tone(0, 72, 800)
@@ -1170,20 +1292,402 @@ def case_resets(engine):
     finish(engine, [0, 1, 2], [0, 1, 2])
 
 
+# code range cases, release 2.1
+
+RANGE_WINDOWS = {0: pilot(0, 72), 1: channel(0, 100, 156), 2: pilot(0, 184)}
+
+# the fitted level of range_band at TRANSFORM_WIDTH 16, so a target of RANGE_LEVEL + e gives an error near e
+RANGE_LEVEL = 24600
+
+
+def range_band(seed):
+    band = Band(seed=seed)
+    band.tone(0, 72, 800)
+    band.tone(0, 184, 800)
+    band.channel(0, 100, 156, 80)
+    return band
+
+
+def range_start(engine, seed, plan, gaps=None):
+    """plan: dwells per visit of segment 0, each visit after its own three fill blocks."""
+    lengths = [segment_length(2, dwells) for dwells in plan]
+    engine.start(visits(range_band(seed), [(0, length, True, 1.0) for length in lengths],
+                        gaps or steady(6)))
+    return list(itertools.accumulate([0] + lengths))
+
+
+def read_range(engine):
+    engine.read(GAIN_RANGE, "GAIN_RANGE")
+    engine.read(TILT_RANGE, "TILT_RANGE")
+
+
+def read_codes(engine, note="CODES"):
+    engine.read(CODES, note)
+
+
+def strobe_codes(engine, first, last):
+    return engine.model.strobes[first - 1:last]
+
+
+def expect_codes(engine, first, last, test, text):
+    codes = strobe_codes(engine, first, last)
+    if not all(test(gain, tilt) for gain, tilt in codes):
+        raise CaseError(f"{engine.name}: strobes {first} to {last} {codes}, expected {text}")
+
+
+def case_range_pinned(engine):
+    gain_high, tilt_low = 560, 110
+    bring_up(engine, 1, 2, RANGE_WINDOWS, level_target=RANGE_LEVEL + 2000, slope_target=-150000,
+             gains=loop_gains(16, 64, 2, 4), gain_range=(0, gain_high), tilt_range=(tilt_low, 255))
+    engine.write(CTRL, CTRL_EN | CTRL_LOOP, "enable with loop")
+    starts = range_start(engine, 21, [6, 2])
+
+    for strobe in range(1, 7):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+        engine.read(STATUS, "STATUS.RANGE", STATUS_RANGE)
+    expect_codes(engine, 2, 6, lambda gain, tilt: gain == gain_high and tilt == tilt_low,
+                 "pinned at GAIN_MAX and TILT_MIN")
+
+    # the errors change sign, and the codes leave the limits at the next update
+    engine.wait_samples(starts[1] + 600, "between dwell ends")
+    engine.write(LEVEL_TARGET, width_level(engine, RANGE_LEVEL - 1000) & 0xFFFFF, "LEVEL_TARGET below the level")
+    engine.write(SLOPE_TARGET, 150000, "SLOPE_TARGET above the slope")
+    engine.write(STATUS, STATUS_RANGE, "clear STATUS.RANGE")
+    engine.read(STATUS, "STATUS.RANGE clear", STATUS_RANGE)
+    read_codes(engine, "CODES still at the limits")
+    for strobe in range(7, 9):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+        engine.read(STATUS, "STATUS.RANGE", STATUS_RANGE)
+    expect_codes(engine, 7, 7, lambda gain, tilt: gain < gain_high and tilt > tilt_low,
+                 "off both limits at the first update")
+    finish(engine, sorted(RANGE_WINDOWS))
+
+
+def case_range_narrow(engine):
+    bring_up(engine, 1, 2, RANGE_WINDOWS, level_target=RANGE_LEVEL + 2000, slope_target=-100000,
+             gains=loop_gains(16, 64, 0, 2))
+    engine.write(CTRL, CTRL_EN | CTRL_LOOP, "enable with loop")
+    starts = range_start(engine, 22, [2, 2, 2, 2])
+    for strobe in range(1, 3):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+    gain, tilt = engine.model.strobes[1]
+    limits = []
+
+    # below the gain code and above the tilt code: the write alone moves nothing
+    engine.wait_samples(starts[1] + 600, "between dwell ends")
+    gain_high, tilt_low = gain - 20, tilt + 6
+    engine.write(GAIN_RANGE, range_word(0, gain_high), f"GAIN_MAX {gain_high}, under the gain code")
+    engine.write(TILT_RANGE, range_word(tilt_low, 255), f"TILT_MIN {tilt_low}, over the tilt code")
+    limits.append((gain_high, tilt_low))
+    read_codes(engine, "CODES unchanged by the range writes")
+    read_range(engine)
+    engine.read(STATUS, "STATUS.RANGE", STATUS_RANGE)
+    for strobe in range(3, 5):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+        engine.read(STATUS, "STATUS.RANGE", STATUS_RANGE)
+
+    # narrowed again with the loop off: the strobe limits the held codes
+    engine.wait_samples(starts[2] + 600, "between dwell ends")
+    engine.write(CTRL, CTRL_EN, "loop off")
+    engine.write(STATUS, STATUS_RANGE, "clear STATUS.RANGE")
+    gain_high -= 15
+    tilt_low += 5
+    engine.write(GAIN_RANGE, range_word(0, gain_high), f"GAIN_MAX {gain_high}")
+    engine.write(TILT_RANGE, range_word(tilt_low, 255), f"TILT_MIN {tilt_low}")
+    limits.append((gain_high, tilt_low))
+    read_codes(engine, "CODES unchanged by the range writes")
+    for strobe in range(5, 7):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+        engine.read(STATUS, "STATUS.RANGE", STATUS_RANGE)
+
+    # widened with the loop on: the codes move on from the limits
+    engine.wait_samples(starts[3] + 600, "between dwell ends")
+    engine.write(GAIN_RANGE, range_word(0, 1023), "GAIN_MAX 1023")
+    engine.write(TILT_RANGE, range_word(0, 255), "TILT_MIN 0")
+    engine.write(CTRL, CTRL_EN | CTRL_LOOP, "loop on")
+    engine.write(STATUS, STATUS_RANGE, "clear STATUS.RANGE")
+    for strobe in range(7, 9):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+    engine.read(STATUS, "STATUS.RANGE", STATUS_RANGE)
+
+    for first, (gain_high, tilt_low) in zip((3, 5), limits):
+        expect_codes(engine, first, first + 1, lambda g, t: (g, t) == (gain_high, tilt_low),
+                     f"at {gain_high} and {tilt_low}")
+    expect_codes(engine, 7, 7, lambda g, t: g > limits[-1][0], "above the last GAIN_MAX")
+    finish(engine, sorted(RANGE_WINDOWS))
+
+
+def case_range_inverted(engine):
+    # minimum above maximum: every limit gives the maximum
+    bring_up(engine, 1, 2, RANGE_WINDOWS, level_target=RANGE_LEVEL + 2000, slope_target=-100000,
+             gains=loop_gains(16, 64, 2, 2), gain_range=(600, 500), tilt_range=(200, 150))
+    engine.write(STATUS, STATUS_RANGE, "clear STATUS.RANGE")
+    engine.write(CTRL, CTRL_EN | CTRL_LOOP, "enable with loop")
+    read_codes(engine, "CODES at both maxima after the enable")
+    engine.read(STATUS, "STATUS.RANGE not set by the enable", STATUS_RANGE)
+    starts = range_start(engine, 23, [2, 2, 2])
+    for strobe in range(1, 3):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+        engine.read(STATUS, "STATUS.RANGE", STATUS_RANGE)
+
+    # with the loop off the held codes stay at the maxima, and RANGE is set again
+    engine.wait_samples(starts[1] + 600, "between dwell ends")
+    engine.write(CTRL, CTRL_EN, "loop off")
+    engine.write(STATUS, STATUS_RANGE, "clear STATUS.RANGE")
+    engine.read(STATUS, "STATUS.RANGE clear", STATUS_RANGE)
+    for strobe in range(3, 5):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+        engine.read(STATUS, "STATUS.RANGE", STATUS_RANGE)
+    expect_codes(engine, 1, 4, lambda gain, tilt: (gain, tilt) == (500, 150), "at both maxima")
+
+    # a proper range, and the loop moves on from the maxima
+    engine.wait_samples(starts[2] + 600, "between dwell ends")
+    engine.write(GAIN_RANGE, range_word(400, 700), "gain range 400 to 700")
+    engine.write(TILT_RANGE, range_word(100, 150), "tilt range 100 to 150")
+    engine.write(CTRL, CTRL_EN | CTRL_LOOP, "loop on")
+    engine.write(STATUS, STATUS_RANGE, "clear STATUS.RANGE")
+    for strobe in range(5, 7):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+    engine.read(STATUS, "STATUS.RANGE", STATUS_RANGE)
+    expect_codes(engine, 5, 6, lambda gain, tilt: 500 < gain < 700 and 100 < tilt < 150,
+                 "inside the new range")
+    finish(engine, sorted(RANGE_WINDOWS))
+
+
+def case_range_enable(engine):
+    # window 3 starts inside window 2, so the walk forms its sum in the second running sum
+    windows = {**RANGE_WINDOWS, 3: channel(0, 184, 220)}
+
+    # CODE_INIT above GAIN_MAX and below TILT_MIN
+    bring_up(engine, 1, 2, windows, level_target=RANGE_LEVEL + 1000, gains=loop_gains(16, 32, 0, 1),
+             code_init=(700, 20), gain_range=(300, 480), tilt_range=(140, 200))
+    engine.write(CTRL, CTRL_EN | CTRL_LOOP, "enable with loop")
+    read_codes(engine, "CODES loaded from CODE_INIT within the range")
+    engine.read(STATUS, "STATUS.RANGE not set by the enable", STATUS_RANGE)
+
+    pause = 12000
+    lengths = [segment_length(2, 2), segment_length(2, 2)]
+    second = lengths[0]
+
+    def gaps():
+        for index in itertools.count():
+            yield pause if index == second else 6
+
+    range_start(engine, 24, [2, 2], gaps())
+    for strobe in range(1, 3):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+    engine.read(STATUS, "STATUS.RANGE", STATUS_RANGE)
+
+    # enable off and on in the pause, CODE_INIT below GAIN_MIN and above TILT_MAX
+    engine.wait_samples(second, "last sample before the pause")
+    engine.wait_cycles(ZONE_CYCLES + 200, "let the dwell end finish")
+    engine.write(CTRL, CTRL_LOOP, "disable")
+    engine.write(CODE_INIT, 100 | 250 << 16, "CODE_INIT 100 and 250")
+    read_codes(engine, "CODES kept while disabled")
+    engine.write(CTRL, CTRL_EN | CTRL_LOOP, "enable again")
+    read_codes(engine, "CODES at GAIN_MIN and TILT_MAX")
+    read_levels(engine, sorted(windows))
+    engine.write(GAIN_RANGE, range_word(300, 1023), "GAIN_MAX 1023")
+    read_codes(engine, "CODES unchanged by the range write")
+    for strobe in range(3, 5):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+    expect_codes(engine, 1, 4, lambda gain, tilt: 300 <= gain and 140 <= tilt <= 200, "inside the range")
+    finish(engine, sorted(windows))
+
+
+def case_range_held(engine):
+    # dwells of three frames, so that a held write is done before the next dwell end
+    dwell = 3
+    bring_up(engine, 1, dwell, RANGE_WINDOWS, level_target=RANGE_LEVEL + 2000, slope_target=-150000,
+             gains=loop_gains(16, 64, 2, 4), gain_range=(0, 600), tilt_range=(110, 255))
+    engine.write(CTRL, CTRL_EN | CTRL_LOOP, "enable with loop")
+    engine.start(visits(range_band(25), [(0, segment_length(dwell, 6), True, 1.0)], steady(6)))
+    for strobe in range(1, 4):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+
+    # each write meets a dwell end, so that dwell's strobe still limits to the old range
+    writes = {4: (GAIN_RANGE, range_word(0, 550), "GAIN_MAX 550"),
+              5: (TILT_RANGE, range_word(120, 255), "TILT_MIN 120")}
+    for strobe in range(4, 7):
+        if strobe in writes:
+            address, data, note = writes[strobe]
+            engine.wait_samples(256 * (3 + dwell * strobe), f"last sample of dwell {strobe}")
+            engine.write_held(address, data, note + ", held off by the dwell end")
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+        read_range(engine)
+    strobes = engine.model.strobes
+    if strobes[3] != (600, 110) or strobes[4] != (550, 110) or strobes[5] != (550, 120):
+        raise CaseError(f"range_held: strobes 4 to 6 {strobes[3:6]}")
+    finish(engine, sorted(RANGE_WINDOWS))
+
+
+def case_range_irq(engine):
+    # the range at its reset values, and KP_G large enough that the rne result passes 1023
+    level = RANGE_LEVEL
+    bring_up(engine, 1, 2, RANGE_WINDOWS, level_target=level + 2000, gains=loop_gains(255, 8, 0, 0),
+             code_init=(1000, 128), irq_en=STATUS_RANGE)
+    engine.write(CTRL, CTRL_EN | CTRL_LOOP, "enable with loop")
+    starts = range_start(engine, 26, [2, 2, 2, 1])
+    for strobe in range(1, 3):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+        engine.read(STATUS, "STATUS with RANGE")
+
+    engine.wait_samples(starts[1] + 600, "between dwell ends")
+    engine.write(STATUS, STATUS_RANGE, "clear STATUS.RANGE, irq falls")
+    engine.read(STATUS, "STATUS without RANGE")
+    engine.wait_strobes(3)
+    engine.read(STATUS, "STATUS with RANGE again")
+    engine.wait_strobes(4)
+
+    # on target: the rne result stays under 1023
+    engine.wait_samples(starts[2] + 600, "between dwell ends")
+    engine.write(LEVEL_TARGET, width_level(engine, level) & 0xFFFFF, "LEVEL_TARGET at the level")
+    engine.write(STATUS, STATUS_RANGE, "clear STATUS.RANGE")
+    for strobe in range(5, 7):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+        engine.read(STATUS, "STATUS without RANGE")
+
+    # RANGE without its enable leaves irq low, and the enable raises it
+    engine.wait_samples(starts[3] + 600, "between dwell ends")
+    engine.write(IRQ_EN, 0, "IRQ_EN 0")
+    engine.write(LEVEL_TARGET, width_level(engine, level + 2000) & 0xFFFFF, "LEVEL_TARGET above the level")
+    engine.wait_strobes(7)
+    engine.read(STATUS, "STATUS with RANGE, irq low")
+    engine.write(IRQ_EN, STATUS_RANGE, "IRQ_EN.RANGE, irq rises")
+    engine.read(STATUS, "STATUS with RANGE")
+    engine.read(IRQ_EN, "IRQ_EN")
+
+    records = [record for _, _, record in engine.dwells]
+    if not records[0]["rounded"][0] > 1023 or records[4]["rounded"][0] > 1023:
+        raise CaseError(f"range_irq: rne results {[record['rounded'] for record in records]}")
+    finish(engine, sorted(RANGE_WINDOWS))
+
+
+def reset_stream(engine, seed, pause):
+    dwell = 3
+    first = segment_length(dwell, 3)
+
+    def gaps():
+        for index in itertools.count():
+            yield pause if index == first else 6
+
+    plan = [(0, first, True, 1.0), (0, segment_length(dwell, 2), True, 1.0)]
+    engine.start(visits(range_band(seed), plan, gaps()))
+    return first
+
+
+def case_range_core_reset(engine):
+    dwell = 3
+    settings = dict(level_target=RANGE_LEVEL + 2000, gains=loop_gains(16, 64, 0, 0))
+    bring_up(engine, 1, dwell, RANGE_WINDOWS, gain_range=(0, 600), **settings)
+    engine.write(CTRL, CTRL_EN | CTRL_LOOP, "enable with loop")
+    last = reset_stream(engine, 27, 20000)
+    for strobe in range(1, 3):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+
+    # the write meets dwell end 3 and is still up at the release, so it is performed after it
+    engine.wait_samples(last, "last sample of dwell 3")
+    engine.write_reset(GAIN_RANGE, range_word(0, 450), RESET_CORE, 8,
+                       "GAIN_MAX 450 under rst_core_n, edge 8 of the request")
+    read_range(engine)
+    for address in (CTRL, STATUS, IRQ_EN, CODE_INIT, CODES, LOOP_GAINS, LEVEL_TARGET, DWELL,
+                    SEG_COUNT, SAMPLE_COUNT, FRAME_COUNT, DWELL_COUNT, FIT_LEVEL):
+        engine.read(address, f"{address:#05x} after the core reset")
+    read_state(engine, busy=True)
+    read_levels(engine, sorted(RANGE_WINDOWS))
+
+    # bring-up again without the coefficients, which the core reset keeps
+    engine.write(SEG_COUNT, 0, "1 segment")
+    engine.write(DWELL, dwell, f"{dwell} frames per dwell")
+    for index, raw in sorted(RANGE_WINDOWS.items()):
+        engine.write(WINDOW + index, raw, f"window {index}")
+    engine.write(LEVEL_TARGET, width_level(engine, settings["level_target"]) & 0xFFFFF, "LEVEL_TARGET")
+    engine.write(LOOP_GAINS, settings["gains"], "LOOP_GAINS")
+    engine.write(CTRL, CTRL_EN | CTRL_LOOP, "enable with loop")
+    read_codes(engine, "CODES at the new GAIN_MAX")
+    for strobe in range(3, 5):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+    strobes = engine.model.strobes
+    if len(strobes) != 4 or strobes[2:] != [(450, 128)] * 2:
+        raise CaseError(f"range_core_reset: strobes {strobes}")
+    finish(engine, sorted(RANGE_WINDOWS))
+
+
+def case_range_port_reset(engine):
+    dwell = 3
+    bring_up(engine, 1, dwell, RANGE_WINDOWS, level_target=RANGE_LEVEL + 2000, gains=loop_gains(16, 64, 0, 0),
+             gain_range=(0, 600))
+    engine.write(CTRL, CTRL_EN | CTRL_LOOP, "enable with loop")
+    lengths = [segment_length(dwell, 4), segment_length(dwell, 2)]
+    engine.start(visits(range_band(28), [(0, length, True, 1.0) for length in lengths], steady(6)))
+    for strobe in range(1, 3):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+
+    # the port reset drops the request while the dwell end holds it off
+    engine.wait_samples(256 * (3 + dwell * 3), "last sample of dwell 3")
+    engine.write_reset(GAIN_RANGE, range_word(0, 450), RESET_PORT, 8,
+                       "GAIN_MAX 450 under rst_reg_n, edge 8 of the request")
+    read_range(engine)
+    engine.read(CTRL, "CTRL kept")
+    for strobe in range(3, 5):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+        read_range(engine)
+
+    engine.wait_samples(lengths[0] + 600, "between dwell ends")
+    engine.write(GAIN_RANGE, range_word(0, 500), "GAIN_MAX 500")
+    read_range(engine)
+    for strobe in range(5, 7):
+        engine.wait_strobes(strobe)
+        read_codes(engine)
+    strobes = engine.model.strobes
+    if strobes[3:] != [(600, 128), (500, 128), (500, 128)]:
+        raise CaseError(f"range_port_reset: strobes {strobes}")
+    finish(engine, sorted(RANGE_WINDOWS))
+
+# each case with the release whose bench it was written for
 CASES = {
-    "workload": case_workload,
-    "half_rate": case_half_rate,
-    "idle": case_idle,
-    "sweep": case_sweep,
-    "tilt": case_tilt,
-    "settle": case_settle,
-    "histogram": case_histogram,
-    "spacing": case_spacing,
-    "windows": case_windows,
-    "full_scale": case_full_scale,
-    "reprogram": case_reprogram,
-    "resets": case_resets,
+    "workload": (case_workload, "2.0"),
+    "half_rate": (case_half_rate, "2.0"),
+    "idle": (case_idle, "2.0"),
+    "sweep": (case_sweep, "2.0"),
+    "tilt": (case_tilt, "2.0"),
+    "settle": (case_settle, "2.0"),
+    "histogram": (case_histogram, "2.0"),
+    "spacing": (case_spacing, "2.0"),
+    "windows": (case_windows, "2.0"),
+    "full_scale": (case_full_scale, "2.0"),
+    "reprogram": (case_reprogram, "2.0"),
+    "resets": (case_resets, "2.0"),
+    "range_resets": (case_resets, "2.1"),
+    "range_pinned": (case_range_pinned, "2.1"),
+    "range_narrow": (case_range_narrow, "2.1"),
+    "range_inverted": (case_range_inverted, "2.1"),
+    "range_enable": (case_range_enable, "2.1"),
+    "range_held": (case_range_held, "2.1"),
+    "range_irq": (case_range_irq, "2.1"),
+    "range_core_reset": (case_range_core_reset, "2.1"),
+    "range_port_reset": (case_range_port_reset, "2.1"),
 }
+RANGE_LIST = os.path.join(REPOSITORY, "eco", "range_cases.txt")
 
 
 def rtl_width():
@@ -1192,11 +1696,12 @@ def rtl_width():
     return int(found.group(1))
 
 
-def generate(output, width, names):
+def generate(output, width, names, release=None):
     summaries = []
     for name in names:
-        engine = Engine(name, width)
-        CASES[name](engine)
+        function, case_release = CASES[name]
+        engine = Engine(name, width, release or case_release)
+        function(engine)
         folder = os.path.join(output, name)
         os.makedirs(folder, exist_ok=True)
         for filename, text in engine.files().items():
@@ -1219,11 +1724,34 @@ def differences(expected, actual):
 
 
 def print_summary(summaries):
-    print(f"{'case':<12}{'samples':>9}{'strobes':>9}{'accesses':>10}{'cycles':>10}")
+    print(f"{'case':<18}{'release':>8}{'samples':>9}{'strobes':>9}{'accesses':>10}{'cycles':>10}")
     for row in summaries:
-        print(f"{row['case']:<12}{row['samples']:>9}{row['strobes']:>9}"
+        print(f"{row['case']:<18}{CASES[row['case']][1]:>8}{row['samples']:>9}{row['strobes']:>9}"
               f"{row['accesses']:>10}{row['cycles']:>10}")
-    print(f"{'total':<12}{'':>28}{sum(row['cycles'] for row in summaries):>10}")
+    print(f"{'total':<18}{'':>36}{sum(row['cycles'] for row in summaries):>10}")
+
+
+def listed_range_cases():
+    if not os.path.exists(RANGE_LIST):
+        return []
+    with open(RANGE_LIST) as handle:
+        return [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+
+
+def release_differences(folder, width, names):
+    """Release 2.0 cases whose expected files the release 2.1 model would change."""
+    changed = []
+    for name in names:
+        if CASES[name][1] != "2.0":
+            continue
+        try:
+            generate(folder, width, [name], "2.1")
+        except CaseError as error:
+            changed.append(f"{name} ({error})")
+            continue
+        if differences(os.path.join(CASES_DIR, name), os.path.join(folder, name)):
+            changed.append(name)
+    return changed
 
 
 def main():
@@ -1247,12 +1775,22 @@ def main():
                 for name in sorted(os.listdir(CASES_DIR)):
                     if name not in CASES:
                         found.append(f"not generated {os.path.join(CASES_DIR, name)}")
+                listed = listed_range_cases()
+                for name in names:
+                    if (CASES[name][1] == "2.1") != (name in listed):
+                        found.append(f"{name} is a release {CASES[name][1]} case, "
+                                     f"{'but' if name in listed else 'not'} listed in {RANGE_LIST}")
             for name in names:
                 expected = os.path.join(CASES_DIR, name)
                 if not os.path.isdir(expected):
                     found.append(f"missing {expected}")
                     continue
                 found += differences(expected, os.path.join(folder, name))
+        with tempfile.TemporaryDirectory() as folder:
+            changed = release_differences(folder, arguments.width, names)
+        if changed:
+            print("release 2.0 cases that the release 2.1 model changes, which the release 2.1 bench "
+                  "therefore fails: " + "; ".join(changed))
         if found:
             print("\n".join(found))
             print("CASES DIFFER: run python3 model/make_cases.py and commit tests/cases")

@@ -189,6 +189,183 @@ def test_histogram_race_keeps_every_count():
     assert chip.read(model.HIST_LOW + 2 * word) == (0, 0xFFFFFFFF)
 
 
+# code range
+
+def pilot_chip(release="2.1"):
+    chip = model.AmbleModel(release=release)
+    chip.write(model.WINDOW + 0, model.window_raw(70, 74, 0, pilot=True))
+    chip.write(model.WINDOW + 1, model.window_raw(180, 184, 0, pilot=True))
+    return chip
+
+
+PILOT_LEVEL = model.log2_level(5 << 20)
+
+
+def dwell_end(chip, gain_error=0):
+    """One dwell end with both pilots at PILOT_LEVEL, so fit_level is PILOT_LEVEL and the slope 0."""
+    chip.write(model.LEVEL_TARGET, (PILOT_LEVEL + gain_error) & 0xFFFFF)
+    chip._dwell_end(0, [1 << 20] * 256)
+    assert chip.fit_level == PILOT_LEVEL and chip.fit_slope == 0
+    return chip.strobes[-1]
+
+
+def enable(chip, loop=True, gains=0):
+    chip.write(model.LOOP_GAINS, gains)
+    chip.write(model.CTRL, model.CTRL_EN | (model.CTRL_LOOP if loop else 0))
+
+
+def range_status(chip):
+    return bool(chip.read(model.STATUS)[0] & model.STATUS_RANGE)
+
+
+def test_range_registers():
+    chip = model.AmbleModel()
+    assert chip.read(model.GAIN_RANGE) == (0x03FF0000, 0xFFFFFFFF)
+    assert chip.read(model.TILT_RANGE) == (0x00FF0000, 0xFFFFFFFF)
+    chip.write(model.GAIN_RANGE, 0xFFFFFFFF)
+    chip.write(model.TILT_RANGE, 0xFFFFFFFF)
+    chip.write(model.IRQ_EN, 0xFFFFFFFF)
+    assert chip.read(model.GAIN_RANGE)[0] == 0x03FF03FF
+    assert chip.read(model.TILT_RANGE)[0] == 0x00FF00FF
+    assert chip.read(model.IRQ_EN)[0] == 0xFF
+
+
+def test_release_2_0_has_no_range():
+    chip = model.AmbleModel(release="2.0")
+    for address in (model.GAIN_RANGE, model.TILT_RANGE):
+        chip.write(address, 0x00100010)
+        assert chip.read(address) == (0, 0xFFFFFFFF)
+    chip.write(model.IRQ_EN, 0xFFFFFFFF)
+    assert chip.read(model.IRQ_EN)[0] == 0x7F
+
+    # the rne result passes 1023 without a RANGE bit
+    chip = pilot_chip("2.0")
+    chip.write(model.CODE_INIT, 1000 | 128 << 16)
+    enable(chip, gains=255)
+    assert dwell_end(chip, 2000) == (1023, 128)
+    assert not chip.status & model.STATUS_RANGE
+
+
+def test_range_at_reset_rne_above_1023():
+    chip = pilot_chip()
+    chip.write(model.CODE_INIT, 1000 | 128 << 16)
+    chip.write(model.IRQ_EN, model.STATUS_RANGE)
+    enable(chip, gains=255)
+    assert not chip.irq
+    assert dwell_end(chip, 2000) == (1023, 128)
+    assert chip.gain_integral == 1000 << 12
+    assert range_status(chip) and chip.irq
+    chip.write(model.STATUS, model.STATUS_RANGE)
+    assert not chip.irq
+
+    # the same rounded code inside the format and the range leaves RANGE clear
+    assert dwell_end(chip, 0) == (1000, 128)
+    assert not range_status(chip)
+
+    # below 0 counts as outside too
+    chip.write(model.CODE_INIT, 512 | 3 << 16)
+    chip.write(model.CTRL, 0)
+    chip.write(model.SLOPE_TARGET, -(8 << 16) & 0xFFFFFF)
+    enable(chip, gains=255 << 16)
+    assert dwell_end(chip, 0) == (512, 0)
+    assert range_status(chip)
+
+
+def test_minimum_above_maximum():
+    chip = pilot_chip()
+    chip.write(model.GAIN_RANGE, 600 | 500 << 16)
+    chip.write(model.TILT_RANGE, 200 | 150 << 16)
+    enable(chip, gains=16 | 64 << 8)
+    assert chip.read(model.CODES)[0] == 500 | 150 << 16
+    assert (chip.gain_integral, chip.tilt_integral) == (500 << 12, 150 << 16)
+    assert not range_status(chip)
+    for error in (3000, -3000, 0):
+        assert dwell_end(chip, error) == (500, 150)
+        assert (chip.gain_integral, chip.tilt_integral) == (500 << 12, 150 << 16)
+        assert range_status(chip)
+        chip.write(model.STATUS, model.STATUS_RANGE)
+
+    # without an update the maximum wins as well
+    chip.write(model.CTRL, model.CTRL_EN)
+    assert dwell_end(chip, 3000) == (500, 150)
+    assert range_status(chip)
+    assert model.clamp(550, 600, 500) == 500
+
+
+def test_code_init_outside_range():
+    chip = pilot_chip()
+    chip.write(model.GAIN_RANGE, 300 | 480 << 16)
+    chip.write(model.TILT_RANGE, 140 | 200 << 16)
+    chip.write(model.CODE_INIT, 700 | 20 << 16)
+    enable(chip)
+    assert chip.read(model.CODES)[0] == 480 | 140 << 16
+    assert (chip.gain_integral, chip.tilt_integral) == (480 << 12, 140 << 16)
+    assert not range_status(chip)
+    chip.write(model.CTRL, 0)
+    chip.write(model.CODE_INIT, 100 | 250 << 16)
+    enable(chip)
+    assert chip.read(model.CODES)[0] == 300 | 200 << 16
+    assert (chip.gain_integral, chip.tilt_integral) == (300 << 12, 200 << 16)
+
+
+def test_pinned_without_windup():
+    chip = pilot_chip()
+    chip.write(model.GAIN_RANGE, 700 << 16)
+    chip.write(model.CODE_INIT, 690 | 128 << 16)
+    enable(chip, gains=1 | 1 << 8)
+    for _ in range(3):
+        assert dwell_end(chip, 400000)[0] == 700
+        assert chip.gain_integral == 700 << 12
+
+    # one step back of the error gives 700 again; a larger one leaves the limit at once
+    assert dwell_end(chip, -1)[0] == 700
+    assert dwell_end(chip, -8192)[0] == 696
+    assert chip.gain_integral == (700 << 12) - 1 - 8192
+
+
+def test_narrowing_at_a_limit():
+    chip = pilot_chip()
+    chip.write(model.GAIN_RANGE, 600 << 16)
+    chip.write(model.TILT_RANGE, 110 | 255 << 16)
+    chip.write(model.SLOPE_TARGET, -(4 << 16) & 0xFFFFFF)
+    enable(chip, gains=64 << 8 | 4 << 24)
+    for _ in range(4):
+        dwell_end(chip, 2000)
+    assert chip.strobes[-1] == (600, 110)
+
+    # the write alone moves nothing
+    chip.write(model.GAIN_RANGE, 550 << 16)
+    chip.write(model.TILT_RANGE, 120 | 255 << 16)
+    chip.write(model.STATUS, model.STATUS_RANGE)
+    assert chip.read(model.CODES)[0] == 600 | 110 << 16
+    assert (chip.gain_integral, chip.tilt_integral) == (600 << 12, 110 << 16)
+
+    # a strobe without an update limits the held codes and integrators
+    chip.write(model.CTRL, model.CTRL_EN)
+    assert dwell_end(chip, 2000) == (550, 120)
+    assert (chip.gain_integral, chip.tilt_integral) == (550 << 12, 120 << 16)
+    assert range_status(chip)
+    chip.write(model.STATUS, model.STATUS_RANGE)
+    assert dwell_end(chip, 2000) == (550, 120)
+    assert not range_status(chip)
+
+    # narrowed again with the loop on
+    chip.write(model.CTRL, model.CTRL_EN | model.CTRL_LOOP)
+    chip.write(model.GAIN_RANGE, 500 << 16)
+    assert dwell_end(chip, 2000)[0] == 500
+    assert chip.gain_integral == 500 << 12
+
+
+def test_invalid_fit_limits_held_codes():
+    chip = model.AmbleModel()
+    enable(chip)
+    chip.write(model.GAIN_RANGE, 520 | 1023 << 16)
+    chip.write(model.TILT_RANGE, 130 | 255 << 16)
+    chip._dwell_end(0, [0] * 256)
+    assert chip.strobes[-1] == (520, 130)
+    assert chip.status & model.STATUS_FIT and chip.status & model.STATUS_RANGE
+
+
 if __name__ == "__main__":
     failed = 0
     for name, test in sorted(globals().items()):
