@@ -41,7 +41,7 @@ verilator --cc --exe --build -j 4 --timing --timescale 1ns/1ps --trace-saif --tr
   $sram_models/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
   $sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $sram_models/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-  "$netlist" tb/amble_dlm_tb.sv scripts/power/power_harness.sv scripts/power/power_main.cpp \
+  "$netlist" "${POWER_BENCH:-tb/amble_dlm_tb.sv}" scripts/power/power_harness.sv scripts/power/power_main.cpp \
   > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
 echo "power: harness built in $((SECONDS - start)) s"
 

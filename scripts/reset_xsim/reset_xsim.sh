@@ -7,7 +7,8 @@ work=${XSIM_WORK:-$repository/build/reset_xsim}
 mkdir -p "$work"
 cd "$repository"
 
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+design=${XSIM_DESIGN:-design.json}
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 # Icarus 13 rejects a variable index on the outer dimension of a packed 2-D
 # array (window_table in log2_level and window_sum) and concurrent assertions,
