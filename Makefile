@@ -54,7 +54,7 @@ define openroad_stage
 	echo "$(or $(2),$(1)) $$((SECONDS - start)) s" | tee -a $(FLOW_BUILD)/reports/runtimes.txt
 endef
 
-.PHONY: synth floorplan place cts global-route route eco final gds views power pin-table signoff flow-ci check-floorplan utilization clean-flow FORCE
+.PHONY: synth floorplan place cts global-route route eco final gds views power pin-table signoff signoff-release flow-ci check-floorplan utilization clean-flow FORCE
 FORCE:
 
 # a stage that fails leaves no output behind
@@ -292,38 +292,45 @@ runs/layout.png: $(FLOW_BUILD)/final.odb flow/layout_image.py
 	LAYOUT_DEF=$(FLOW_BUILD)/results/final.def LAYOUT_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" LAYOUT_IMAGE=$@ \
 	  klayout -zz -r flow/layout_image.py
 
-# sign-off: the command, then the project's own measurements; each runs even when an earlier one fails
-CHECKS := $(FLOW_BUILD)/checks
-
-signoff: gds views
-	@mkdir -p $(CHECKS)
+# sign-off: the command on a configuration, then the project's own measurements on one flow build; each runs even when an earlier one fails
+# arguments: configuration, flow build, starting floorplan, design file, bench
+define own_checks
+	@mkdir -p $(2)/checks
 	@failed=""; \
-	echo "signoff run"; \
-	signoff run signoff/amble_dlm.toml --record > $(CHECKS)/signoff.log 2>&1 || failed="$$failed signoff"; \
-	tail -n 1 $(CHECKS)/signoff.log; \
+	echo "signoff run $(1)"; \
+	signoff run $(1) --record > $(2)/checks/signoff.log 2>&1 || failed="$$failed signoff"; \
+	tail -n 1 $(2)/checks/signoff.log; \
 	echo "scan flush"; \
-	SCAN_WORK=$(CHECKS)/scan_flush scripts/scan_flush/scan_flush.sh $(FLOW_BUILD)/final.odb > $(CHECKS)/scan_flush.log 2>&1 \
+	SCAN_WORK=$(2)/checks/scan_flush scripts/scan_flush/scan_flush.sh $(2)/final.odb > $(2)/checks/scan_flush.log 2>&1 \
 	  || failed="$$failed scan_flush"; \
-	tail -n 1 $(CHECKS)/scan_flush.log; \
+	grep "SCAN" $(2)/checks/scan_flush.log | tail -n 1; \
 	echo "reset x-simulation"; \
-	XSIM_WORK=$(CHECKS)/reset_xsim scripts/reset_xsim/reset_xsim.sh > $(CHECKS)/reset_xsim.log 2>&1 || failed="$$failed reset_xsim"; \
-	tail -n 1 $(CHECKS)/reset_xsim.log; \
-	UTILIZATION_DBS="$(FLOW_BUILD)/2_4_grid.odb $(FLOW_BUILD)/final.odb" $(OPENROAD) scripts/utilization.tcl \
-	  > $(CHECKS)/utilization.log 2>&1 || failed="$$failed utilization"; \
-	grep utilization $(CHECKS)/utilization.log; \
-	CLOCK_DATABASE=$(FLOW_BUILD)/final.odb CLOCK_SPEF=$(VIEWS)/amble_dlm_slow.spef $(OPENROAD) scripts/clock_insertion.tcl \
-	  > $(CHECKS)/clock_insertion.log 2>&1 || failed="$$failed clock_insertion"; \
-	grep "clock_insertion:" $(CHECKS)/clock_insertion.log | tail -n 1; \
-	GATING_NETLIST=$(VIEWS)/amble_dlm_sim.v sta -no_init -exit scripts/gating_share.tcl > $(CHECKS)/gating_share.log 2>&1 \
+	XSIM_WORK=$(2)/checks/reset_xsim XSIM_DESIGN=$(4) scripts/reset_xsim/reset_xsim.sh > $(2)/checks/reset_xsim.log 2>&1 \
+	  || failed="$$failed reset_xsim"; \
+	tail -n 1 $(2)/checks/reset_xsim.log; \
+	UTILIZATION_DBS="$(3) $(2)/final.odb" $(OPENROAD) scripts/utilization.tcl \
+	  > $(2)/checks/utilization.log 2>&1 || failed="$$failed utilization"; \
+	grep utilization $(2)/checks/utilization.log; \
+	CLOCK_DATABASE=$(2)/final.odb CLOCK_SPEF=$(2)/views/amble_dlm_slow.spef $(OPENROAD) scripts/clock_insertion.tcl \
+	  > $(2)/checks/clock_insertion.log 2>&1 || failed="$$failed clock_insertion"; \
+	grep "clock_insertion:" $(2)/checks/clock_insertion.log | tail -n 1; \
+	GATING_NETLIST=$(2)/views/amble_dlm_sim.v sta -no_init -exit scripts/gating_share.tcl > $(2)/checks/gating_share.log 2>&1 \
 	  || failed="$$failed gating_share"; \
-	tail -n 1 $(CHECKS)/gating_share.log; \
-	mkdir -p $(CHECKS)/power; \
-	POWER_WORK=$(CHECKS)/power $(POWER_RUN) > $(CHECKS)/power.log 2>&1 || failed="$$failed power"; \
-	tail -n 3 $(CHECKS)/power.log; \
-	scripts/tm2_spacing.py $(FLOW_BUILD)/final.gds --top $(DESIGN_NAME) > $(CHECKS)/tm2_spacing.log 2>&1 \
+	tail -n 1 $(2)/checks/gating_share.log; \
+	mkdir -p $(2)/checks/power; \
+	POWER_WORK=$(2)/checks/power POWER_BENCH=$(5) scripts/power/power.sh $(2)/views/amble_dlm_sim.v $(2)/views/amble_dlm_nominal.spef \
+	  > $(2)/checks/power.log 2>&1 || failed="$$failed power"; \
+	tail -n 3 $(2)/checks/power.log; \
+	scripts/tm2_spacing.py $(2)/final.gds --top $(DESIGN_NAME) > $(2)/checks/tm2_spacing.log 2>&1 \
 	  || failed="$$failed tm2_spacing"; \
-	tail -n 1 $(CHECKS)/tm2_spacing.log; \
+	tail -n 1 $(2)/checks/tm2_spacing.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+endef
+
+signoff: signoff-release signoff-range
+
+signoff-release: gds views
+	$(call own_checks,signoff/amble_dlm.toml,$(FLOW_BUILD),$(FLOW_BUILD)/2_4_grid.odb,design.json,tb/amble_dlm_tb.sv)
 
 views: $(VIEWS)/amble_dlm.gds $(VIEWS)/amble_dlm.lef $(VIEWS)/amble_dlm_slow.lib $(VIEWS)/amble_dlm_fast.lib \
   $(VIEWS)/amble_dlm_func.sdc $(VIEWS)/amble_dlm_shift.sdc $(VIEW_CHECK)/view_check.pass
@@ -361,6 +368,102 @@ flow-ci: $(FLOW_BUILD)/reports/place_checks_func.pass $(FLOW_BUILD)/reports/plac
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# release 2.1: the programmable code range, as a functional ECO on release 2.0's routed database
+# the RTL and bench change is a patch that applies to a copy of the tree; rtl/ and tb/ stay release 2.0's
+RANGE := build/range
+RANGE_SOURCE := $(RANGE)/src
+RANGE_FLOW := $(RANGE)/flow
+RANGE_LOGIC := $(RANGE)/logic
+RANGE_PATCHES := $(wildcard eco/range_*.patch)
+RANGE_DESIGN = $(RANGE_SOURCE)/design.json
+RANGE_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RANGE_DESIGN))
+RANGE_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(RANGE_DESIGN))
+RANGE_STAMPS := $(RANGE)/stamps
+# the ECO's router passes a round and its rounds, each of which takes up the nets on the violations left
+export RANGE_ROUTE_ITERATIONS ?= 6
+export RANGE_ROUTE_ROUNDS ?= 4
+# sites of padding on each side of a new cell while it is legalized
+export RANGE_PADDING ?= 2
+export RANGE_CONGESTION_ITERATIONS ?= 10
+export RANGE_ROUTE_VARS := $(ROUTE_VARS) ECO_NEIGHBOUR_REACH RANGE_ROUTE_ITERATIONS RANGE_ROUTE_ROUNDS RANGE_PADDING \
+  RANGE_CONGESTION_ITERATIONS
+
+.PHONY: range-tree range-synth range-eco range-views signoff-range
+
+ifeq ($(FLOW_BUILD),build/flow)
+$(RANGE_STAMPS)/tree: FORCE
+	$(call stamp,$(RANGE_PATCHES) eco/range_tree.sh eco/range_design.py $(wildcard eco/range_cases.txt) design.json \
+	  $(wildcard rtl/*.sv) $(wildcard tb/*.sv),)
+
+$(RANGE_DESIGN): $(RANGE_STAMPS)/tree
+	eco/range_tree.sh $(RANGE_SOURCE)
+
+range-tree: $(RANGE_DESIGN)
+
+# the patched RTL's own synthesis, the netlist that the ECO's result is proved equal to
+$(RANGE_FLOW)/results/1_synth.v: $(RANGE_DESIGN) FORCE
+	@$(MAKE) --no-print-directory FLOW_BUILD=$(RANGE_FLOW) VERILOG_FILES="$(abspath $(RANGE_FILES))" $@
+
+# the same synthesis with the range modules kept whole, from which the ECO lifts its cells
+$(RANGE_STAMPS)/logic: $(RANGE_DESIGN) FORCE
+	$(call stamp,$(RANGE_FILES) flow/config.mk flow/synth.tcl eco/range_synth.tcl constraints/amble_dlm.sdc,)
+
+$(RANGE_LOGIC)/range_logic.tcl: $(RANGE_STAMPS)/logic $(RANGE_FLOW)/results/1_synth.v eco/range_extract.py
+	@mkdir -p $(RANGE_LOGIC)/results
+	@echo "stage range logic"
+	@rm -f $(RANGE_LOGIC)/results/1_1_yosys_canonicalize.rtlil $(RANGE_LOGIC)/results/1_2_yosys.v
+	@start=$$SECONDS; \
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(DESIGN_CONFIG)) VERILOG_FILES="$(abspath $(RANGE_FILES))" \
+	  SYNTH_SCRIPT=$(abspath eco/range_synth.tcl) RESULTS_DIR=$(abspath $(RANGE_LOGIC))/results LOG_DIR=$(abspath $(RANGE_LOGIC))/logs \
+	  REPORTS_DIR=$(abspath $(RANGE_LOGIC))/reports OBJECTS_DIR=$(abspath $(RANGE_LOGIC))/objects \
+	  $(abspath $(RANGE_LOGIC))/results/1_2_yosys.v > $(RANGE_LOGIC)/synth.log 2>&1 || { tail -n 30 $(RANGE_LOGIC)/synth.log; exit 1; }; \
+	echo "range logic $$((SECONDS - start)) s" | tee -a $(RANGE_LOGIC)/runtimes.txt
+	python3 eco/range_extract.py $(RANGE_LOGIC)/results/range_logic.json $@ --flat $(RANGE_FLOW)/results/1_synth.v \
+	  --report $(RANGE_LOGIC)/range_logic.rpt
+
+range-synth: $(RANGE_FLOW)/results/1_synth.v $(RANGE_LOGIC)/range_logic.tcl
+
+# the ECO: the new cells joined at register pins, placed in free sites, and the nets that they touch routed again
+$(RANGE_STAMPS)/eco: $(FLOW_BUILD)/final.odb $(RANGE_LOGIC)/range_logic.tcl FORCE
+	$(call stamp,$(FLOW_BUILD)/final.odb $(RANGE_LOGIC)/range_logic.tcl flow/open.tcl flow/wire_rc.tcl eco/range_eco.tcl,$(RANGE_ROUTE_VARS))
+
+$(RANGE_FLOW)/6_range_eco.odb: $(RANGE_STAMPS)/eco
+	@mkdir -p $(RANGE_FLOW)/logs $(RANGE_FLOW)/reports
+	@echo "stage range eco"
+	@start=$$SECONDS; \
+	if ! FLOW_BUILD=$(RANGE_FLOW) RANGE_START=$(FLOW_BUILD)/final.odb RANGE_LOGIC=$(RANGE_LOGIC)/range_logic.tcl RANGE_OUTPUT=6_range_eco.odb \
+	  $(OPENROAD) eco/range_eco.tcl > $(RANGE_FLOW)/logs/range_eco.log 2>&1; then \
+	  tail -n 30 $(RANGE_FLOW)/logs/range_eco.log; echo "stage range eco failed, see $(RANGE_FLOW)/logs/range_eco.log"; exit 1; \
+	fi; \
+	echo "range eco $$((SECONDS - start)) s" | tee -a $(RANGE_FLOW)/reports/runtimes.txt
+
+# repair of the paths that the change made, on the extracted wires, with the same incremental route
+export RANGE_SETUP_MARGIN ?= 0.05
+export RANGE_HOLD_MARGIN ?= 0.01
+RANGE_REPAIR_VARS := $(RANGE_ROUTE_VARS) SDC_FILE SHIFT_SDC_FILE RCX_RULES RANGE_SETUP_MARGIN RANGE_HOLD_MARGIN ECO_DESIGN_DONT_USE
+
+$(RANGE_STAMPS)/repair: $(RANGE_FLOW)/6_range_eco.odb FORCE
+	$(call stamp,$< flow/open.tcl flow/wire_rc.tcl flow/parasitics.tcl eco/range_route.tcl eco/range_repair.tcl $(CONSTRAINTS),$(RANGE_REPAIR_VARS))
+
+$(RANGE_FLOW)/6_range_repair.odb: $(RANGE_STAMPS)/repair
+	@echo "stage range repair"
+	@start=$$SECONDS; \
+	if ! FLOW_BUILD=$(RANGE_FLOW) RANGE_INPUT=6_range_eco.odb RANGE_OUTPUT=6_range_repair.odb \
+	  $(OPENROAD) eco/range_repair.tcl > $(RANGE_FLOW)/logs/range_repair.log 2>&1; then \
+	  tail -n 30 $(RANGE_FLOW)/logs/range_repair.log; echo "stage range repair failed, see $(RANGE_FLOW)/logs/range_repair.log"; exit 1; \
+	fi; \
+	echo "range repair $$((SECONDS - start)) s" | tee -a $(RANGE_FLOW)/reports/runtimes.txt
+
+range-eco: $(RANGE_FLOW)/6_range_repair.odb
+
+# final database, stream and views of release 2.1, by the same rules as release 2.0's
+range-views: $(RANGE_FLOW)/6_range_repair.odb $(RANGE_FLOW)/results/1_synth.v
+	@$(MAKE) --no-print-directory FLOW_BUILD=$(RANGE_FLOW) FINAL_SOURCE=6_range_repair.odb gds views
+
+signoff-range: range-views
+	$(call own_checks,signoff/amble_dlm_range.toml,$(RANGE_FLOW),$(FLOW_BUILD)/2_4_grid.odb,$(RANGE_DESIGN),$(RANGE_BENCH))
+endif
 
 # checks of every landing
 .PHONY: ci
