@@ -382,12 +382,14 @@ RANGE_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 RANGE_STAMPS := $(RANGE)/stamps
 # the ECO's router passes a round and its rounds, each of which takes up the nets on the violations left
 export RANGE_ROUTE_ITERATIONS ?= 6
-export RANGE_ROUTE_ROUNDS ?= 4
+export RANGE_ROUTE_ROUNDS ?= 3
 # sites of padding on each side of a new cell while it is legalized
 export RANGE_PADDING ?= 2
 export RANGE_CONGESTION_ITERATIONS ?= 10
+# reach in um around a violation that the router left, within which the nets of every cell are routed again
+export RANGE_RIPUP_REACH ?= 5
 export RANGE_ROUTE_VARS := $(ROUTE_VARS) ECO_NEIGHBOUR_REACH RANGE_ROUTE_ITERATIONS RANGE_ROUTE_ROUNDS RANGE_PADDING \
-  RANGE_CONGESTION_ITERATIONS
+  RANGE_CONGESTION_ITERATIONS RANGE_RIPUP_REACH
 
 .PHONY: range-tree range-synth range-eco range-views signoff-range
 
@@ -426,7 +428,8 @@ range-synth: $(RANGE_FLOW)/results/1_synth.v $(RANGE_LOGIC)/range_logic.tcl
 
 # the ECO: the new cells joined at register pins, placed in free sites, and the nets that they touch routed again
 $(RANGE_STAMPS)/eco: $(FLOW_BUILD)/final.odb $(RANGE_LOGIC)/range_logic.tcl FORCE
-	$(call stamp,$(FLOW_BUILD)/final.odb $(RANGE_LOGIC)/range_logic.tcl flow/open.tcl flow/wire_rc.tcl eco/range_eco.tcl,$(RANGE_ROUTE_VARS))
+	$(call stamp,$(FLOW_BUILD)/final.odb $(RANGE_LOGIC)/range_logic.tcl flow/open.tcl flow/wire_rc.tcl eco/range_eco.tcl \
+	  eco/range_route.tcl,$(RANGE_ROUTE_VARS))
 
 $(RANGE_FLOW)/6_range_eco.odb: $(RANGE_STAMPS)/eco
 	@mkdir -p $(RANGE_FLOW)/logs $(RANGE_FLOW)/reports

@@ -631,6 +631,11 @@ note "$moved_inputs new inputs moved to a nearer copy of their signal"
 # route
 # the placed change is kept beside the routed one, to read the congestion from when the route misses
 write_db $folder/placed.odb
+set handle [open $folder/new_cells.txt w]
+foreach inst $added {
+  puts $handle [$inst getName]
+}
+close $handle
 set touched [dict create]
 foreach net [concat $rewired $scan_nets $joined] {
   touch $net

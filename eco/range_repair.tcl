@@ -42,7 +42,12 @@ proc timing_line {when} {
     || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 }
 
-if {![timing_line "before"]} {
+# violations that the ECO's router left are taken up here too
+set route_report $build/range_eco/drc.rpt
+lassign [drc_nets $route_report] violations violation_nets
+note "$violations routing violations left by the ECO stage"
+set timing_open [timing_line "before"]
+if {!$timing_open && $violations == 0} {
   note "nothing open, the database goes on unchanged"
   close $report
   # the input is copied, since the extraction has dropped the router's minimum-area patches from this session's wires
@@ -59,15 +64,17 @@ read_corner_spefs $folder
 
 # only what misses is repaired, with margins that the release's own paths already meet (setup +0.15 ns, hold +0.0136 ns
 # at its sign-off), so that the release's cells stay as they are
-set_dont_use $::env(ECO_DESIGN_DONT_USE)
-repair_design -match_cell_footprint
-unset_dont_use $::env(ECO_DESIGN_DONT_USE)
-set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(RANGE_SETUP_MARGIN) -match_cell_footprint -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(RANGE_HOLD_MARGIN) -match_cell_footprint -skip_buffer_removal
-shift_timing
-repair_timing -hold -hold_margin $::env(RANGE_HOLD_MARGIN) -match_cell_footprint -skip_buffer_removal
-func_timing
+if {$timing_open} {
+  set_dont_use $::env(ECO_DESIGN_DONT_USE)
+  repair_design -match_cell_footprint
+  unset_dont_use $::env(ECO_DESIGN_DONT_USE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_timing -setup -setup_margin $::env(RANGE_SETUP_MARGIN) -match_cell_footprint -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(RANGE_HOLD_MARGIN) -match_cell_footprint -skip_buffer_removal
+  shift_timing
+  repair_timing -hold -hold_margin $::env(RANGE_HOLD_MARGIN) -match_cell_footprint -skip_buffer_removal
+  func_timing
+}
 
 # only new and resized cells move
 set changed {}
@@ -96,6 +103,12 @@ foreach inst $changed {
 note "repair: [expr {[llength $changed] - $resized}] cells added, $resized resized"
 
 set touched [dict create]
+foreach name $violation_nets {
+  dict set touched $name 1
+}
+if {$violations > 0} {
+  lappend changed {*}[move_new_cells $route_report]
+}
 route_changed $changed $folder
 restore_fill $fill
 global_connect

@@ -51,7 +51,7 @@ proc touch {net} {
   }
 }
 
-# nets of the violations that the router left, and of the cells under them
+# nets of the violations that the router left, and of the cells around them
 proc drc_nets {file} {
   set nets [dict create]
   set count 0
@@ -67,10 +67,13 @@ proc drc_nets {file} {
         }
       }
     } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
-      set x0 [ord::microns_to_dbu $x0]
-      set y0 [ord::microns_to_dbu $y0]
-      set x1 [ord::microns_to_dbu $x1]
-      set y1 [ord::microns_to_dbu $y1]
+      # the cells around the violation too, since the same shorts came back after their own two nets alone were
+      # routed again (first try of the change, round 1)
+      set reach [ord::microns_to_dbu $::env(RANGE_RIPUP_REACH)]
+      set x0 [expr {[ord::microns_to_dbu $x0] - $reach}]
+      set y0 [expr {[ord::microns_to_dbu $y0] - $reach}]
+      set x1 [expr {[ord::microns_to_dbu $x1] + $reach}]
+      set y1 [expr {[ord::microns_to_dbu $y1] + $reach}]
       foreach inst [$::block getInsts] {
         set cell [$inst getBBox]
         if {[$cell xMax] < $x0 || [$cell xMin] > $x1 || [$cell yMax] < $y0 || [$cell yMin] > $y1} continue
@@ -87,13 +90,31 @@ proc drc_nets {file} {
   return [list $count [dict keys $nets]]
 }
 
-# the global route of the nets without wires
-# on a routed database global_route takes up only the nets that have no wires, here the new and the touched ones (13 s
-# for the change's nets), while its incremental mode, started before the edits, was still maze routing after 30 minutes on
+# the global route of the nets without guides
+# on a routed database global_route takes up only the nets that have no guides, here the new and the touched ones, whose
+# guides are cleared with their wires (13 s for the change's nets), while its incremental mode, started before the edits, was still maze routing after 30 minutes on
 # the change's 1,626 cells; it may end with overflow, which the detailed router clears
 proc route_unrouted {folder} {
   global_route -allow_congestion -congestion_iterations $::env(RANGE_CONGESTION_ITERATIONS) \
     -congestion_report_file $folder/congestion.rpt
+}
+
+# the named nets lose their wires and guides and get new guides; every net outside ::touched that keeps its wires loses
+# its guides, so that the detailed router leaves it as it is
+proc reroute {names folder} {
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+  route_unrouted $folder
+  foreach net [$::block getNets] {
+    if {![dict exists $::touched [$net getName]] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
 }
 
 # routes again the nets in ::touched, the nets on the pins of cells beside the changed ones, whose old wires would box in
@@ -145,18 +166,7 @@ proc route_changed {changed folder} {
   foreach bterm [$block getBTerms] {
     touch [$bterm getNet]
   }
-  foreach name [dict keys $::touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  route_unrouted $folder
-  foreach net [$block getNets] {
-    if {![dict exists $::touched [$net getName]] && [$net getWire] ne "NULL"} {
-      $net clearGuides
-    }
-  }
+  reroute [dict keys $::touched] $folder
   set signal_nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK}} {
@@ -166,26 +176,28 @@ proc route_changed {changed folder} {
   note "nets routed again: [dict size $::touched] of $signal_nets ($neighbours cells beside a changed cell)"
 
   # the router cannot move a kept wire and stalls on the last shorts against one (21 left after ten passes in the first
-  # try), so each round takes up the nets of the violations left and of the cells under them
+  # try), so each round takes up the nets of the violations left and of the cells around them
   set round 0
   while {1} {
     detailed_route -droute_end_iter $::env(RANGE_ROUTE_ITERATIONS) -output_drc $folder/drc.rpt -verbose 1
     lassign [drc_nets $folder/drc.rpt] violations nets
     note "route round $round: $violations violations, [llength $nets] nets on them"
     if {$violations == 0 || $round >= $::env(RANGE_ROUTE_ROUNDS)} break
+    # a new cell under a violation moves to other free sites: the same shorts at the pins of new cells came back after
+    # every net around them was routed again (first try of the change, rounds 0 to 2)
+    foreach inst [move_new_cells $folder/drc.rpt] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+    set nets [lsort -unique $nets]
     foreach name $nets {
       dict set ::touched $name 1
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
     }
-    route_unrouted $folder
-    foreach net [$block getNets] {
-      if {![dict exists $::touched [$net getName]] && [$net getWire] ne "NULL"} {
-        $net clearGuides
-      }
-    }
+    reroute $nets $folder
     incr round
   }
   set round 0
@@ -201,12 +213,80 @@ proc route_changed {changed folder} {
   close $handle
 }
 
+# the change's cells, by the list that the ECO stage writes
+proc new_cell_names {} {
+  set names [dict create]
+  set file $::build/range_eco/new_cells.txt
+  if {[file exists $file]} {
+    set handle [open $file]
+    foreach name [split [read $handle] "\n"] {
+      if {$name ne ""} {
+        dict set names $name 1
+      }
+    }
+    close $handle
+  }
+  return $names
+}
+
+# new cells that a violation lies in take twice the padding and are legalized again with every other cell locked
+proc move_new_cells {file} {
+  set names [new_cell_names]
+  set handle [open $file]
+  set boxes {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [ord::microns_to_dbu [expr {($x0 + $x1) / 2.0}]] [ord::microns_to_dbu [expr {($y0 + $y1) / 2.0}]]]
+    }
+  }
+  close $handle
+  set moving {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $names [$inst getName]]} continue
+    set cell [$inst getBBox]
+    foreach point $boxes {
+      lassign $point x y
+      if {$x >= [$cell xMin] && $x <= [$cell xMax] && $y >= [$cell yMin] && $y <= [$cell yMax]} {
+        lappend moving $inst
+        break
+      }
+    }
+  }
+  if {[llength $moving] == 0} {
+    return {}
+  }
+  set fill [remove_fill]
+  set moving_cells [dict create]
+  foreach inst $moving {
+    dict set moving_cells $inst 1
+    dpl::set_padding_inst $inst [expr {2 * $::env(RANGE_PADDING)}] [expr {2 * $::env(RANGE_PADDING)}]
+  }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $moving_cells $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $moving {
+    dpl::set_padding_inst $inst 0 0
+  }
+  restore_fill $fill
+  note "[llength $moving] new cells under violations moved"
+  return $moving
+}
+
 # the cells of the release that moved or changed master, which the ECO must leave as they were
 proc release_changes {before} {
   set changed 0
+  set new_names [new_cell_names]
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [[$inst getMaster] isFiller]} continue
+    if {![dict exists $before $name] || [dict exists $new_names $name] || [[$inst getMaster] isFiller]} continue
     if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
       incr changed
       puts $::report "  release cell changed: $name"

@@ -234,3 +234,12 @@ parasitics, later ones on extracted parasitics.
      - 0
      - 0
      - 1,126,075
+   * - :doc:`r25_release_clean`
+     - 4ee60e7
+     - make signoff from a clean checkout in one run: SIGNOFF PASS, r23's figures
+     - +0.150
+     - 0
+     - +0.009 (reg_ack output hold, shift)
+     - 0
+     - 0
+     - 1,126,029

@@ -23,8 +23,10 @@ and every own script passes on it. Release 2.0 is that database; see
 
 ## Targets
 
-Measured on run r23 (`make signoff` at 5f6786d and 59eb189, see
-[Release 2.0](#release)) unless a row names another run.
+Release 2.0, measured on run r23 (`make signoff` at 5f6786d and 59eb189,
+repeated to the last digit by r25 from a clean checkout of 4ee60e7, see
+[Release 2.0](#release)) unless a row names another run. Release 2.1's
+figures are under [Release 2.1](#range).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -102,20 +104,14 @@ passes on it, and `signoff run --release` on r23's checkout ended in SIGNOFF
 PASS as well (30 passed, the record check included; frozen, rebuilt, levels
 and faults not applicable, since the configuration lists none of them).
 
-How r23 was made: `make signoff` began in a fresh checkout of 937dfa1 with
-an empty build folder (r22). Synthesis to detailed routing ran there; the
-checkout then moved to 5f6786d, whose inputs to those stages are the same,
-so the content stamps kept them, and the three ECO rounds, final stage,
-views and sign-off ran at 5f6786d. That sign-off failed on minimum-area
-rules because the third round, which found nothing open, had written its
-database after an extraction; 59eb189 makes such a round copy its input,
-and `make -o build/flow/6_1_eco.odb -o build/flow/6_2_eco.odb signoff` at
-59eb189 kept the first two rounds (which never reach that branch) and ran
-round 3, the final stage, GDS, views, `signoff run --record` and the own
-scripts. A single `make signoff` from an empty build folder at 59eb189 has
-not run; r19 and r22 show that the stages up to detailed routing repeat to
-the picosecond at 8 threads (`runs/r22_eco_first_round.rst`,
-`runs/r23_signoff.rst`).
+How it was made: r23's `make signoff` began in a fresh checkout of 937dfa1
+with an empty build folder, and its checkout moved to 5f6786d and 59eb189
+before the ECO (content stamps kept the earlier stages). r25 then ran
+`make signoff` once, uninterrupted, from a fresh checkout of 4ee60e7 with an
+empty build folder (8 threads, 3 h 9 min, exit 0): SIGNOFF PASS with every
+own script passing and r23's figures to the last digit
+(`runs/r25_release_clean.rst`). Release 2.0's stages are the same in later
+commits, so they rebuild it unchanged.
 
 The release holds what `make views` and `make power` build from the final
 database, none of it committed:
@@ -150,10 +146,11 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the model's self-tests and the case check, `signoff run
-signoff/amble_dlm.toml --only lock,design,bench,coverage,mutants`, the
-four-state reset simulation, the flow through placement with its floorplan
-and scan checks, and `signoff run --early` on the placed design (about 15
-minutes).
+signoff/amble_dlm.toml --only lock,design,bench,coverage,mutants` and, beside
+it, the same on release 2.1's patched copy (`signoff/amble_dlm_range.toml`,
+after `make range-tree`), the four-state reset simulation, the flow through
+placement with its floorplan and scan checks, and `signoff run --early` on
+the placed design.
 
 Other targets, one for each stage: `make synth`, `make floorplan`, `make
 place`, `make cts`, `make global-route`, `make route`, `make eco` (up to
@@ -162,8 +159,13 @@ and clock pin slew met passes its database on unchanged, and `ECO=0` keeps
 the routed database), `make final`, `make
 gds`, `make views` (with their check) and `make power`. `make signoff`
 rebuilds every stage from a clean checkout to GDS and runs `signoff run
---record` (which writes `runs/signoff.csv`) and the project's own scripts;
-on 8 threads it takes about 3 hours. Each stage saves a database under
+--record` (which writes `runs/signoff.csv`) and the project's own scripts,
+first for release 2.0 (`make signoff-release`, about 3 hours on 8 threads)
+and then for release 2.1 (`make signoff-range`). Release 2.1's own targets
+are `make range-tree` (the patched copy in `build/range/src`), `make
+range-synth` (its synthesis, and the one that keeps the range modules),
+`make range-eco` (the ECO and its repair on release 2.0's final database)
+and `make range-views`. Each stage saves a database under
 `build/flow` and is redone only when the content of its inputs changes.
 
 Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) for synthesis, OpenROAD, Yosys
@@ -182,6 +184,7 @@ is the project's sign-off and is required.
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by mode and the boundary |
 | `flow/` | synthesis settings, the Tcl stages and the layout picture generator |
+| `eco/` | release 2.1: the RTL and bench patches, the script that writes the patched copy, and the ECO's synthesis, extraction, placement, routing and repair scripts |
 | `scripts/` | CI, power, gating share, scan flush, clock insertion, view check, TopMetal2 spacing, reset simulation |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table, run records, layout pictures, sign-off record |
