@@ -48,6 +48,13 @@ into its arcs. The models carry no on-chip-variation derate, and an output
 arc gives one delay for each edge, the latest path's. The SRAM macros'
 fast-corner views are characterized at -55 C.
 
+Release 2.1 is an ECO on release 2.0's routed database, and ``make
+range-views`` writes its views into ``build/range/flow/views``. Its ports,
+pins, pin order and outline are release 2.0's (the ECO moves no pin, and
+its sign-off configuration holds them frozen), so the chip keeps the
+abstract and updates the layout, the netlists, the parasitics and the
+timing models. The figures in this document are release 2.0's.
+
 Placement
 ---------
 

@@ -243,3 +243,12 @@ parasitics, later ones on extracted parasitics.
      - 0
      - 0
      - 1,126,029
+   * - :doc:`r26_range_eco`
+     - 42b3463 to f70bf5e
+     - release 2.1 ECO on r23's database: lifted, placed, clocked and stitched; routing not closed
+     - 
+     - 
+     - 
+     - 
+     - 38 (try 7)
+     - 

@@ -1,0 +1,93 @@
+r26: release 2.1's ECO on release 2.0's routed database
+========================================================
+
+The range change went into r23's final database (the database that r25
+rebuilt from a clean checkout with the same figures) through ``make
+range-eco`` in a development build. Each try below ran the ECO stage
+(``eco/range_eco.tcl``) on 8 threads unless it says otherwise; the
+synthesis steps before it take about 3 minutes together.
+
+Lifting the change
+------------------
+
+The synthesis that keeps ``loop_range`` and ``csr_range`` whole gave 1,348
+and 262 cells, and ``eco/range_extract.py`` bound every input of them to a
+register or clock-gate pin or a port of the released netlist::
+
+  range_extract: cells 1626, flops 40, clock gates 2, register inputs rewired 119
+
+Two binding rules came from the first tries. A register that resets to 1
+is a flop that holds the inverted value with an inverter on each side, so
+16 inputs and outputs bind through a lifted inverter. The new flops take
+the names that the flat synthesis gives them (``gain_min[3]$_DFF_PN0_``,
+not ``u_csr.u_range.gain_min[3]...``), since flattening names a register
+after the first of all the names of its output, and ``equiv`` matches
+registers by name.
+
+Placement, clock and scan
+-------------------------
+
+From the ECO's report (try 8)::
+
+  1626 cells added (40 flops, 2 clock gates), 119 register inputs rewired
+  3 clock gate copies
+  scan chains before: 891 891 891 891 891 891 891 891
+  scan chains with the new flops: 891 891 891 891 891 896 909 908
+  scan chains after: 896 896 896 896 896 896 896 896, 112 flops moved across chain boundaries
+
+Packed into the nearest free sites, the 1,626 cells put up to 302 new cells
+into one 100 um square beside the loop; two sites of padding on each side
+while they are legalized cut that to 185. Placed by balance alone, each new
+flop went into the shortest chain at its nearest member, up to 904 um away;
+placed into the nearest chain and then balanced by moving flops across the
+chain boundaries, no new flop is more than 39 um from its chain neighbour.
+
+Routing
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - change
+     - result
+   * - 1, 2
+     - a stand-in change (the range registers and their read-back only, 182
+       cells), incremental global route
+     - 4,026 of 75,176 nets routed again; the detailed router stalled at 21
+       violations against kept wires
+   * - 3 to 5
+     - the real change, incremental global route (``-start_incremental`` and
+       ``-end_incremental``), then with ``-allow_congestion``
+     - the incremental global route was still maze routing after 30 minutes
+       (stack in ``updateDirtyRoutes``); stopped
+   * - 6
+     - ``global_route`` on the routed database, which routes only the nets
+       without guides (13 s for the change's nets); touched nets lost their
+       wires but kept their guides
+     - ``DRT-0222``: a pin that no guide visits, on a touched net whose old
+       guides the global route had kept
+   * - 7
+     - touched nets lose their guides too; each round after the first takes
+       up the nets of the violations left and of the cells within 5 um
+     - 9,465 of 76,620 nets routed again; 26, 30, 34 and 38 violations after
+       rounds 0 to 3, all at pins of new cells; the run then failed at its
+       last line because the script was edited while OpenROAD was reading it
+       command by command
+   * - 8
+     - a new cell under a violation moves to other free sites with twice the
+       padding before the next round
+     - running at the time of this record
+
+The leftover violations of try 7 stood at the same places in every round
+(Metal2 shorts of 0.2 by 0.3 um inside ``tilt_max[1]``, ``tilt_max[2]``
+and new ``nand2``/``buf`` cells), after both nets of each short and every
+net within 5 um had been routed again, which points at the pin access of
+those cells in their place rather than at the kept wires.
+
+Not reached yet
+---------------
+
+Timing repair of the change's paths (``eco/range_repair.tcl``), the final
+stage, views and ``signoff run signoff/amble_dlm_range.toml`` had not run
+on any try when this record was written.

@@ -20,6 +20,9 @@ The design is **signed off**: `signoff run` ends in SIGNOFF PASS on the
 routed database of r23 (func and shift; slow, typical and fast corners),
 and every own script passes on it. Release 2.0 is that database; see
 [Release 2.0](#release) for how the run was made and what it was not.
+Release 2.1, which adds the programmable equalizer code range as an ECO on
+release 2.0's routed database, is not signed off yet; see
+[Release 2.1](#range).
 
 ## Targets
 
@@ -82,6 +85,16 @@ Closed:
   and the sample-input hold miss of r14 (r19 onwards).
 
 <a id="open"></a>Open and weak points (`signoff/pending` is empty):
+- Release 2.1: the ECO's routing, its repair, views and sign-off (see
+  [Release 2.1](#range)). The ECO's global route is a plain `global_route`
+  of the nets without guides, since its incremental mode did not finish on
+  the change (r26). The range logic is 1,626 cells (1,348 of them in
+  `loop_range`), which crowds the loop's corner; a smaller form of it was
+  not tried.
+- `flow/scan_chains.tcl`, `flow/eco.tcl` and `eco/range_eco.tcl`,
+  `eco/range_repair.tcl` repeat the clock-port walk and the mode switches
+  (duplicates D1 to D3); the release 2.0 scripts stay as they are, so that
+  their stages rebuild release 2.0 unchanged.
 - The ECO still routes the whole design again in each round (`ECO_ROUTE =
   full`); each full reroute gave back about 0.15 ns of the repair's own
   estimate in r21, r23 and r24, and the incremental reroute stalled on shorts
@@ -129,6 +142,66 @@ database, none of it committed:
 
 `doc/integration.rst` gives what the chip needs to use it. Release 1.0
 (r20's database, not signed off) is superseded.
+
+<a id="range"></a>
+## Release 2.1
+
+Release 2.1 adds the programmable equalizer code range: `GAIN_RANGE`
+(0x017) and `TILT_RANGE` (0x018) limit the gain and tilt codes and their
+integrators, `STATUS[7]` (`RANGE`) reports a code that the limit cut and
+`IRQ_EN[7]` enables it onto `irq` (`doc/spec.rst`, Loop; `doc/interface.rst`,
+Register map). At their reset values the registers give release 2.0's
+behaviour.
+
+It is made the way a late change to a released block is made: as an ECO on
+release 2.0's routed database. `rtl/` and `tb/` stay release 2.0's; the RTL
+and bench change is `eco/range_rtl.patch` and `eco/range_tb.patch`, which
+`make range-tree` applies to a copy in `build/range/src`. The new logic
+stands in two modules (`loop_range` in the loop, `csr_range` in the register
+bank) that join the old logic only at register inputs: each changed
+register's release 2.0 next state goes in and its new next state comes out,
+so the change adds cells and removes none. The ECO (`make range-eco`):
+
+1. synthesizes the patched RTL twice, flat (the netlist that `equiv` proves
+   the result against) and with the two range modules kept whole;
+2. lifts the kept modules' cells into release 2.0's final database and binds
+   each of their inputs by name to a register or clock-gate pin or a port,
+   the only names that survive flattening (`eco/range_extract.py`);
+3. places the new cells in free sites beside their loads with every release
+   cell locked, gives a new clock gate a copy for every eight registers,
+   hangs each new clock pin on the nearest leaf with room under the fanout
+   limit, and stitches the new scan flops into the nearest chain, then moves
+   flops across chain boundaries until the eight chains are equal again;
+4. routes again only the nets that the change touches, the nets of the cells
+   beside a new cell, and the nets on the memories and ports, then repairs
+   what the change left open on extracted wires (`eco/range_repair.tcl`).
+
+`signoff/amble_dlm_range.toml` signs it off with the same locked limits, the
+patched copy's RTL and bench, and a `[frozen]` table whose start is release
+2.0's final database (ports, pins, pin order, outline and placement kept).
+
+State: the ECO stage is written and runs to a placed, scan-stitched and
+clocked database; its routing has not yet closed on the change's own cells
+(see `runs/r26_range_eco.rst`), and the repair, final stage, views and
+`signoff run signoff/amble_dlm_range.toml` have not run on it. Release 2.1
+is **not signed off**. Its function checks pass on the patched copy: all
+twelve bench runs, 97.97% of lines and 96.81% of branches, and 27 of 30
+and 17 of 20 mutants caught (`signoff run signoff/amble_dlm_range.toml
+--only lock,design,bench,coverage,mutants`, also in CI).
+
+The release 2.0 bench case `resets` reads 0x017 as an unlisted address and
+`IRQ_EN[7]` as a reserved bit, both of which release 2.1 defines, so the
+release 2.1 bench runs `range_resets` in its place, which is `resets` with
+the release 2.1 register map. Every other release 2.0 case runs unchanged
+on release 2.1, each followed by one range case in the same run, since the
+command allows twelve runs.
+
+
+What the chip must update: the GDS, the netlists (`amble_dlm.v`,
+`amble_dlm_sim.v`), the parasitics and the timing models, all written by
+`make range-views` into `build/range/flow/views`. The abstract (LEF) is
+unchanged, since pins, pin order and outline are frozen. Firmware gains the
+two registers and the `RANGE` bit.
 
 ## RTL freeze
 
