@@ -255,7 +255,8 @@ proc move_new_cells {file} {
   if {[llength $moving] == 0} {
     return {}
   }
-  set fill [remove_fill]
+  # the caller has removed the fill: the router keeps the instances of its last run by name, and fill placed or renamed
+  # between two of its runs stopped the next one (DRT-0297, try 8)
   set moving_cells [dict create]
   foreach inst $moving {
     dict set moving_cells $inst 1
@@ -275,7 +276,6 @@ proc move_new_cells {file} {
   foreach inst $moving {
     dpl::set_padding_inst $inst 0 0
   }
-  restore_fill $fill
   note "[llength $moving] new cells under violations moved"
   return $moving
 }

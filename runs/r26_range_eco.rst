@@ -77,6 +77,12 @@ Routing
    * - 8
      - a new cell under a violation moves to other free sites with twice the
        padding before the next round
+     - 26 violations after round 0, 10 new cells moved, 30 after round 1;
+       the next round stopped with ``DRT-0297`` (a fill cell that the router
+       had kept by name was gone): the move had placed and renamed fill
+       between two router runs
+   * - 9
+     - the move leaves the fill alone, which the stage places only at its end
      - running at the time of this record
 
 The leftover violations of try 7 stood at the same places in every round

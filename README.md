@@ -181,9 +181,11 @@ patched copy's RTL and bench, and a `[frozen]` table whose start is release
 2.0's final database (ports, pins, pin order, outline and placement kept).
 
 State: the ECO stage is written and runs to a placed, scan-stitched and
-clocked database; its routing has not yet closed on the change's own cells
-(see `runs/r26_range_eco.rst`), and the repair, final stage, views and
-`signoff run signoff/amble_dlm_range.toml` have not run on it. Release 2.1
+clocked database, and routes again 9,465 of 76,620 nets (12%); its detailed
+route has not yet closed (26 to 38 Metal2 shorts left at the pins of new
+cells in tries 7 and 8, see `runs/r26_range_eco.rst`), and the repair,
+final stage, views and `signoff run signoff/amble_dlm_range.toml` have not
+run on it. Release 2.1
 is **not signed off**. Its function checks pass on the patched copy: all
 twelve bench runs, 97.97% of lines and 96.81% of branches, and 27 of 30
 and 17 of 20 mutants caught (`signoff run signoff/amble_dlm_range.toml
@@ -223,7 +225,9 @@ signoff/amble_dlm.toml --only lock,design,bench,coverage,mutants` and, beside
 it, the same on release 2.1's patched copy (`signoff/amble_dlm_range.toml`,
 after `make range-tree`), the four-state reset simulation, the flow through
 placement with its floorplan and scan checks, and `signoff run --early` on
-the placed design.
+the placed design. A fresh clone of f70bf5e with an empty HOME passed
+it in 1,315 s (8 passed), beside an 8-thread layout run; that is over the
+20-minute aim, against about 17 minutes for release 2.0's checks alone.
 
 Other targets, one for each stage: `make synth`, `make floorplan`, `make
 place`, `make cts`, `make global-route`, `make route`, `make eco` (up to
