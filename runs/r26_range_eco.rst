@@ -91,6 +91,38 @@ and new ``nand2``/``buf`` cells), after both nets of each short and every
 net within 5 um had been routed again, which points at the pin access of
 those cells in their place rather than at the kept wires.
 
+Logic checks on the ECO's netlist
+---------------------------------
+
+``signoff run`` with a copy of ``signoff/amble_dlm_range.toml`` whose
+database is try 9's placed one (written after placement, clock and scan,
+before routing), ``--only logic``::
+
+  PASS  size         2 of 2 items passed, 33 s
+  PASS  structure    6 of 6 items passed, 37 s
+  PASS  crossings    9 of 9 items passed, 92 s
+  PASS  frozen       5 of 5 items passed, 162 s
+  PASS  equiv        6 of 6 items passed, 200 s
+  PASS  rtl          7 of 7 items passed, 435 s
+  figures: cells_added 1629, cells_removed 0, cells_resized 0, cells_moved 0
+
+So the lifted cells joined at register pins are proved equal, register by
+register, to the patched RTL's own synthesis (``equiv``) and match the
+patched RTL (``rtl``; 2 of 23,509 compare points, in ``u_bin_power``, rest on
+random cycles), and ports, pins, pin order, outline and placement of every
+release cell are unchanged (``frozen``). ``nets_rerouted`` reads 0 there,
+since that database had not been routed yet.
+
+The configuration's goals come from these figures. Cells: the 1,626 cells
+of the two range modules and the 3 clock gate copies that 36 range flops
+need under the fanout limit of 8 make 1,629; the bound of 1,800 leaves
+about 10% for the repair's buffers and antenna diodes on the change's
+paths. Nets: the ECO's rule picks 9,465 (the change's pins, scan links and
+clock leaves, the nets of release cells within 3 um of a new cell, and the
+nets on the memories and ports); with up to three rip-up rounds of about
+250 nets each and the repair's nets, the bound is 12,000, against 74,968
+for a full reroute.
+
 Not reached yet
 ---------------
 

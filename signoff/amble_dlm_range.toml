@@ -235,3 +235,17 @@ sources.VSS = [
   ["TopMetal1", 1950.48, 1000.0], ["TopMetal1", 1950.48, 1200.0], ["TopMetal1", 2000.88, 200.0], ["TopMetal1", 2000.88, 400.0],
   ["TopMetal1", 2000.88, 600.0], ["TopMetal1", 2000.88, 800.0], ["TopMetal1", 2000.88, 1000.0], ["TopMetal1", 2000.88, 1200.0],
 ]
+
+# the change's own bounds, derived in the run record of r26
+# cells: the 1,626 cells of the two range modules and 3 clock gate copies (36 range flops under the fanout limit of 8),
+# and up to 171 more (about 10%) for the repair's buffers and antenna diodes on the change's paths
+[[goal]]
+figure = "cells_added"
+max = 1800
+
+# nets: those on the change's pins, scan links and clock leaves, those of release cells within 3 um of a new cell and
+# those on the memories and ports (9,465), with up to three rip-up rounds and the repair's nets, against 74,968 for a
+# full reroute
+[[goal]]
+figure = "nets_rerouted"
+max = 12000

@@ -184,8 +184,13 @@ State: the ECO stage is written and runs to a placed, scan-stitched and
 clocked database, and routes again 9,465 of 76,620 nets (12%); its detailed
 route has not yet closed (26 to 38 Metal2 shorts left at the pins of new
 cells in tries 7 and 8, see `runs/r26_range_eco.rst`), and the repair,
-final stage, views and `signoff run signoff/amble_dlm_range.toml` have not
-run on it. Release 2.1
+final stage, views and a full `signoff run signoff/amble_dlm_range.toml`
+have not run on it. On the ECO's placed database (before routing), `signoff
+run --only logic` passes: `equiv` proves the lifted cells equal to the
+patched RTL's synthesis register by register, `rtl`, `structure` and
+`crossings` pass, and `frozen` finds ports, pins, pin order, outline and the
+placement of every release cell unchanged, with 1,629 cells added and none
+removed, resized or moved. Release 2.1
 is **not signed off**. Its function checks pass on the patched copy: all
 twelve bench runs, 97.97% of lines and 96.81% of branches, and 27 of 30
 and 17 of 20 mutants caught (`signoff run signoff/amble_dlm_range.toml
