@@ -106,8 +106,16 @@ set touched [dict create]
 foreach name $violation_nets {
   dict set touched $name 1
 }
+# with violations left, every new cell's nets are routed again in this session, whose router computes the pin access of
+# the moved cells afresh
 if {$violations > 0} {
-  lappend changed {*}[move_new_cells $route_report]
+  move_new_cells $route_report
+  set new_names [new_cell_names]
+  foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]]} {
+      lappend changed $inst
+    }
+  }
 }
 route_changed $changed $folder
 restore_fill $fill

@@ -183,17 +183,6 @@ proc route_changed {changed folder} {
     lassign [drc_nets $folder/drc.rpt] violations nets
     note "route round $round: $violations violations, [llength $nets] nets on them"
     if {$violations == 0 || $round >= $::env(RANGE_ROUTE_ROUNDS)} break
-    # a new cell under a violation moves to other free sites: the same shorts at the pins of new cells came back after
-    # every net around them was routed again (first try of the change, rounds 0 to 2)
-    foreach inst [move_new_cells $folder/drc.rpt] {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          lappend nets [$net getName]
-        }
-      }
-    }
-    set nets [lsort -unique $nets]
     foreach name $nets {
       dict set ::touched $name 1
     }
@@ -230,6 +219,8 @@ proc new_cell_names {} {
 }
 
 # new cells that a violation lies in take twice the padding and are legalized again with every other cell locked
+# the same shorts at the pins of new cells came back after every net around them was routed again (r26, tries 7 to 9),
+# and the router keeps the pin access of its first run in a session, so a move comes before the session's first route
 proc move_new_cells {file} {
   set names [new_cell_names]
   set handle [open $file]

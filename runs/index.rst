@@ -245,10 +245,10 @@ parasitics, later ones on extracted parasitics.
      - 1,126,029
    * - :doc:`r26_range_eco`
      - 42b3463 to f70bf5e
-     - release 2.1 ECO on r23's database: lifted, placed, clocked and stitched; routing not closed
+     - release 2.1 ECO on r23's database: lifted, placed, clocked, stitched and routed (try 9); not closed
+     - -13.844 (-3.044 after repair, estimate)
+     - -719.5
+     - -0.870
      - 
-     - 
-     - 
-     - 
-     - 38 (try 7)
+     - 30 (try 9)
      - 

@@ -83,7 +83,13 @@ Routing
        between two router runs
    * - 9
      - the move leaves the fill alone, which the stage places only at its end
-     - running at the time of this record
+     - 26 violations after round 0 and 30 after each of rounds 1 to 3, at
+       the same places as in tries 7 and 8 although 10 and then 5 new cells
+       under them had moved: the router keeps the pin access of its first
+       run in a session, so a move helps only before a session's first
+       route (the repair stage now moves them first and routes every new
+       cell's nets again); 9,509 nets routed again in all, 0 release cells
+       moved or resized, 4,123 s
 
 The leftover violations of try 7 stood at the same places in every round
 (Metal2 shorts of 0.2 by 0.3 um inside ``tilt_max[1]``, ``tilt_max[2]``
@@ -123,9 +129,45 @@ nets on the memories and ports); with up to three rip-up rounds of about
 250 nets each and the repair's nets, the bound is 12,000, against 74,968
 for a full reroute.
 
+Timing of the ECO's database
+----------------------------
+
+``signoff run --only timing`` on try 9's routed database (before its
+repair)::
+
+  fail setup/func/slow_1p08V_125C: -13.844 ns, u_back.u_level_pi.enable_rise_seen$_DFF_PN0_/Q to eq_tilt[6]$_DFFE_PN0P_/D; 105 of 15034 endpoints miss
+  fail hold/func/slow_1p08V_125C: -0.87047 ns, u_back.u_log2_level.window_table[689]$_DFF_PN0_/Q to tilt_max[7]$_DFF_PN1_/SCD; 18 of 14866 endpoints miss
+  fail hold/func/fast_1p32V_m40C: -0.34464 ns, same path; 21 endpoints miss
+
+The worst path runs through the lifted logic with the sizes that synthesis
+gave it for no wire: an ``sg13g2_o21ai_1`` of the release logic on 246 fF,
+an ``sg13g2_inv_1`` of ``loop_range`` on 296 fF (3.3 ns), an
+``sg13g2_nand2_1`` on 211 fF. The new cells stand up to 245 um from the
+mean of the cells that they join, because the free sites near the loop are
+taken. The recovery path to ``event_range_q`` shows a second fault: all 40
+new flops took their reset from the one buffer that the binding named
+(``place23792``, 47 loads, 578 fF, 3.6 ns slew), since the rule that moves a
+new input to a nearer copy of its signal lets the bound net take any number
+of loads.
+
+The repair stage (``eco/range_repair.tcl``, placement estimate on the
+edited nets) then gave::
+
+  before: setup -13.844 ns, hold -0.345 ns, shift hold -0.345 ns, 127 slew and 2 capacitance misses
+  repair_design: 93 buffers in 86 nets
+  repair_timing -setup: 297 buffers, 514 resized, WNS -3.044 ns with 46 endpoints left (RSZ-0062)
+  repair_timing -hold: 27 buffers, met
+  repair: 417 cells added, 360 resized
+
+So setup does not close by repair alone. What the next try needs, from these
+reports: the new cells placed by their timing and not only by the mean of
+their neighbours (or a smaller range logic, so that it fits near the loop),
+and each new flop's reset taken from the nearest reset buffer that has
+room.
+
 Not reached yet
 ---------------
 
-Timing repair of the change's paths (``eco/range_repair.tcl``), the final
-stage, views and ``signoff run signoff/amble_dlm_range.toml`` had not run
-on any try when this record was written.
+The repair stage's route, the final stage, views, a full ``signoff run
+signoff/amble_dlm_range.toml`` and the own scripts had not run to an end on
+any try when this record was written.

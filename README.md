@@ -180,12 +180,14 @@ so the change adds cells and removes none. The ECO (`make range-eco`):
 patched copy's RTL and bench, and a `[frozen]` table whose start is release
 2.0's final database (ports, pins, pin order, outline and placement kept).
 
-State: the ECO stage is written and runs to a placed, scan-stitched and
-clocked database, and routes again 9,465 of 76,620 nets (12%); its detailed
-route has not yet closed (26 to 38 Metal2 shorts left at the pins of new
-cells in tries 7 and 8, see `runs/r26_range_eco.rst`), and the repair,
-final stage, views and a full `signoff run signoff/amble_dlm_range.toml`
-have not run on it. On the ECO's placed database (before routing), `signoff
+State: the ECO stage is written and runs to a placed, scan-stitched,
+clocked and routed database, routing again 9,509 of 76,620 nets (12%), but
+it does not close yet (`runs/r26_range_eco.rst`): 30 Metal2 shorts stay at
+the pins of new cells, and setup misses by 13.8 ns on the lifted logic,
+whose minimum-size gates drive the long wires to cells placed up to 245 um
+away; the repair stage brings that to -3.0 ns on its estimate and meets
+hold. The final stage, views, a full `signoff run
+signoff/amble_dlm_range.toml` and the own scripts have not run on it. On the ECO's placed database (before routing), `signoff
 run --only logic` passes: `equiv` proves the lifted cells equal to the
 patched RTL's synthesis register by register, `rtl`, `structure` and
 `crossings` pass, and `frozen` finds ports, pins, pin order, outline and the
