@@ -159,6 +159,14 @@ edited nets) then gave::
   repair_timing -hold: 27 buffers, met
   repair: 417 cells added, 360 resized
 
+Its route then started with 566,663 violations and was stopped: the stage
+extracts the database in the same session before it routes, and the
+extraction drops the router's minimum-area patches from every kept wire
+(the same cause as r23's first sign-off failure), which the release's own
+ECO never meets because it routes every wire again. The extraction has to
+run where its session does not route, or the stage has to read the
+database again after it.
+
 So setup does not close by repair alone. What the next try needs, from these
 reports: the new cells placed by their timing and not only by the mean of
 their neighbours (or a smaller range logic, so that it fits near the loop),
@@ -168,6 +176,6 @@ room.
 Not reached yet
 ---------------
 
-The repair stage's route, the final stage, views, a full ``signoff run
-signoff/amble_dlm_range.toml`` and the own scripts had not run to an end on
-any try when this record was written.
+The repair stage's route (stopped, see above), the final stage, views, a
+full ``signoff run signoff/amble_dlm_range.toml`` and the own scripts have
+not run to an end on any try.
