@@ -232,9 +232,9 @@ signoff/amble_dlm.toml --only lock,design,bench,coverage,mutants` and, beside
 it, the same on release 2.1's patched copy (`signoff/amble_dlm_range.toml`,
 after `make range-tree`), the four-state reset simulation, the flow through
 placement with its floorplan and scan checks, and `signoff run --early` on
-the placed design. A fresh clone of f70bf5e with an empty HOME passed
-it in 1,315 s (8 passed), beside an 8-thread layout run; that is over the
-20-minute aim, against about 17 minutes for release 2.0's checks alone.
+the placed design. A fresh clone of 33d9e44 with an empty HOME passed
+it in 1,276 s (8 passed) with nothing else running, which is over the
+20-minute aim (release 2.0's checks alone took about 17 minutes).
 
 Other targets, one for each stage: `make synth`, `make floorplan`, `make
 place`, `make cts`, `make global-route`, `make route`, `make eco` (up to
