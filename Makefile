@@ -381,10 +381,12 @@ RANGE_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 RANGE_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(RANGE_DESIGN))
 RANGE_STAMPS := $(RANGE)/stamps
 # the ECO's router passes a round and its rounds, each of which takes up the nets on the violations left
-export RANGE_ROUTE_ITERATIONS ?= 6
+export RANGE_ROUTE_ITERATIONS ?= 8
 export RANGE_ROUTE_ROUNDS ?= 3
 # sites of padding on each side of a new cell while it is legalized
-export RANGE_PADDING ?= 2
+export RANGE_PADDING ?= 1
+# target density of the global placement of the new cells among the locked release cells
+export RANGE_PLACE_DENSITY ?= 0.75
 export RANGE_CONGESTION_ITERATIONS ?= 10
 # reach in um around a violation that the router left, within which the nets of every cell are routed again
 export RANGE_RIPUP_REACH ?= 5
@@ -429,7 +431,7 @@ range-synth: $(RANGE_FLOW)/results/1_synth.v $(RANGE_LOGIC)/range_logic.tcl
 # the ECO: the new cells joined at register pins, placed in free sites, and the nets that they touch routed again
 $(RANGE_STAMPS)/eco: $(FLOW_BUILD)/final.odb $(RANGE_LOGIC)/range_logic.tcl FORCE
 	$(call stamp,$(FLOW_BUILD)/final.odb $(RANGE_LOGIC)/range_logic.tcl flow/open.tcl flow/wire_rc.tcl eco/range_eco.tcl \
-	  eco/range_route.tcl,$(RANGE_ROUTE_VARS))
+	  eco/range_route.tcl $(CONSTRAINTS),$(RANGE_REPAIR_VARS))
 
 $(RANGE_FLOW)/6_range_eco.odb: $(RANGE_STAMPS)/eco
 	@mkdir -p $(RANGE_FLOW)/logs $(RANGE_FLOW)/reports
@@ -441,10 +443,16 @@ $(RANGE_FLOW)/6_range_eco.odb: $(RANGE_STAMPS)/eco
 	fi; \
 	echo "range eco $$((SECONDS - start)) s" | tee -a $(RANGE_FLOW)/reports/runtimes.txt
 
-# repair of the paths that the change made, on the extracted wires, with the same incremental route
-export RANGE_SETUP_MARGIN ?= 0.05
+# repair of the change's paths: on the placement estimate before the ECO's route, in up to RANGE_REPAIR_ROUNDS rounds of
+# repair and legalization with RANGE_REPAIR_PASSES setup passes each, and again on the extracted wires after it
+export RANGE_SETUP_MARGIN ?= 0.1
 export RANGE_HOLD_MARGIN ?= 0.01
-RANGE_REPAIR_VARS := $(RANGE_ROUTE_VARS) SDC_FILE SHIFT_SDC_FILE RCX_RULES RANGE_SETUP_MARGIN RANGE_HOLD_MARGIN ECO_DESIGN_DONT_USE
+export RANGE_REPAIR_ROUNDS ?= 2
+export RANGE_REPAIR_PASSES ?= 2
+# setup repair buffers: with sg13g2_buf_1 allowed, one repair strung twenty of them on one path
+export RANGE_SETUP_DONT_USE ?= sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+RANGE_REPAIR_VARS := $(RANGE_ROUTE_VARS) SDC_FILE SHIFT_SDC_FILE RCX_RULES RANGE_SETUP_MARGIN RANGE_HOLD_MARGIN ECO_DESIGN_DONT_USE \
+  RANGE_REPAIR_ROUNDS RANGE_REPAIR_PASSES RANGE_PLACE_DENSITY RANGE_SETUP_DONT_USE
 
 $(RANGE_STAMPS)/repair: $(RANGE_FLOW)/6_range_eco.odb FORCE
 	$(call stamp,$< flow/open.tcl flow/wire_rc.tcl flow/parasitics.tcl eco/range_route.tcl eco/range_repair.tcl $(CONSTRAINTS),$(RANGE_REPAIR_VARS))
@@ -452,7 +460,11 @@ $(RANGE_STAMPS)/repair: $(RANGE_FLOW)/6_range_eco.odb FORCE
 $(RANGE_FLOW)/6_range_repair.odb: $(RANGE_STAMPS)/repair
 	@echo "stage range repair"
 	@start=$$SECONDS; \
-	if ! FLOW_BUILD=$(RANGE_FLOW) RANGE_INPUT=6_range_eco.odb RANGE_OUTPUT=6_range_repair.odb \
+	if ! FLOW_BUILD=$(RANGE_FLOW) RANGE_INPUT=6_range_eco.odb RANGE_EXTRACT_ONLY=1 \
+	  $(OPENROAD) eco/range_repair.tcl > $(RANGE_FLOW)/logs/range_extract.log 2>&1; then \
+	  tail -n 30 $(RANGE_FLOW)/logs/range_extract.log; echo "stage range repair failed, see $(RANGE_FLOW)/logs/range_extract.log"; exit 1; \
+	fi; \
+	if ! FLOW_BUILD=$(RANGE_FLOW) RANGE_INPUT=6_range_eco.odb RANGE_EXTRACT_ONLY=0 RANGE_OUTPUT=6_range_repair.odb \
 	  $(OPENROAD) eco/range_repair.tcl > $(RANGE_FLOW)/logs/range_repair.log 2>&1; then \
 	  tail -n 30 $(RANGE_FLOW)/logs/range_repair.log; echo "stage range repair failed, see $(RANGE_FLOW)/logs/range_repair.log"; exit 1; \
 	fi; \
@@ -463,6 +475,11 @@ range-eco: $(RANGE_FLOW)/6_range_repair.odb
 # final database, stream and views of release 2.1, by the same rules as release 2.0's
 range-views: $(RANGE_FLOW)/6_range_repair.odb $(RANGE_FLOW)/results/1_synth.v
 	@$(MAKE) --no-print-directory FLOW_BUILD=$(RANGE_FLOW) FINAL_SOURCE=6_range_repair.odb gds views
+
+# picture of release 2.1's final layout, the range change in green
+runs/range_layout.png: $(RANGE_FLOW)/final.odb flow/layout_image.py
+	LAYOUT_DEF=$(RANGE_FLOW)/results/final.def LAYOUT_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" LAYOUT_IMAGE=$@ \
+	  klayout -zz -r flow/layout_image.py
 
 signoff-range: range-views
 	$(call own_checks,signoff/amble_dlm_range.toml,$(RANGE_FLOW),$(FLOW_BUILD)/2_4_grid.odb,$(RANGE_DESIGN),$(RANGE_BENCH))

@@ -10,6 +10,8 @@ source eco/range_route.tcl
 set block [ord::get_db_block]
 set folder $build/range_eco
 file mkdir $folder
+# the list of the change's cells is written again below; one from an earlier run would mark cells of this one
+file delete $folder/new_cells.txt
 set report [open $folder/range_eco.rpt w]
 
 # registers and clock gates of the release by name, the only names that survive flattening
@@ -172,18 +174,7 @@ proc place_new {insts} {
       dict set places $inst [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
     }
   }
-  set moving [dict create]
-  foreach inst $insts {
-    dict set moving $inst 1
-  }
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $moving $inst]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
+  set locked [lock_others $insts]
   foreach inst $insts {
     if {![dict exists $places $inst]} {
       error "range eco: [$inst getName] connects to nothing placed"
@@ -194,16 +185,8 @@ proc place_new {insts} {
   }
   # padding spreads the new cells over more of the free sites and leaves their neighbours room for pin access: packed
   # into the nearest gaps, 1,626 cells took a 100 um square from about 60% to 90% and the global route overflowed there
-  foreach inst $insts {
-    dpl::set_padding_inst $inst $::env(RANGE_PADDING) $::env(RANGE_PADDING)
-  }
-  detailed_placement
-  foreach inst $insts {
-    dpl::set_padding_inst $inst 0 0
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_padded $insts $::env(RANGE_PADDING)
+  unlock_cells $locked
   set farthest 0
   foreach inst $insts {
     lassign [dict get $places $inst] x y
@@ -220,8 +203,20 @@ proc place_new {insts} {
   return [ord::dbu_to_microns $farthest]
 }
 
+# the change's cells are placed globally among the release's cells, which stay locked: the placer spreads them by density
+# over the free sites around their connections. Placed at the mean of their connections and legalized instead, 1,296 of
+# 1,629 cells landed more than 20 um from their estimate (up to 245 um) in try 9, since the loop's corner is full, and setup
+# read -13.8 ns after the route
+proc place_global {insts} {
+  set locked [lock_others $insts]
+  global_placement -skip_io -density $::env(RANGE_PLACE_DENSITY)
+  legalize_padded $insts $::env(RANGE_PADDING)
+  unlock_cells $locked
+}
+
 set fill [remove_fill]
-note [format "new cells legalized at most %.1f um from their estimate" [place_new $added]]
+place_new $added
+place_global $added
 
 # a new clock gate with more than eight registers gets copies, each for up to eight of them from west to east
 set copies {}
@@ -628,19 +623,41 @@ foreach inst $added {
 }
 note "$moved_inputs new inputs moved to a nearer copy of their signal"
 
+# timing
+# the change is repaired on the placement estimate before its route, with every release cell as it was
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+func_timing
+set release [release_cells $before]
+for {set round 0} {$round < $::env(RANGE_REPAIR_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  if {![timing_line "placement, repair round $round"]} break
+  repair_change $release
+  legalize_change $release
+}
+estimate_parasitics -placement
+timing_line "placement, after repair"
+
 # route
 # the placed change is kept beside the routed one, to read the congestion from when the route misses
 write_db $folder/placed.odb
+set changed {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && ![[$inst getMaster] isFiller]} {
+    lappend changed $inst
+  }
+}
 set handle [open $folder/new_cells.txt w]
-foreach inst $added {
+foreach inst $changed {
   puts $handle [$inst getName]
 }
 close $handle
+note "[llength $changed] cells added with the repair's"
 set touched [dict create]
 foreach net [concat $rewired $scan_nets $joined] {
   touch $net
 }
-route_changed $added $folder
+route_changed $changed $folder
 restore_fill $fill
 global_connect
 note "release cells moved or resized: [release_changes $before]"

@@ -54,6 +54,7 @@ proc touch {net} {
 # nets of the violations that the router left, and of the cells around them
 proc drc_nets {file} {
   set nets [dict create]
+  set areas {}
   set count 0
   set handle [open $file]
   foreach line [split [read $handle] "\n"] {
@@ -84,10 +85,102 @@ proc drc_nets {file} {
           }
         }
       }
+      lappend areas [list $x0 $y0 $x1 $y1 ""]
     }
   }
   close $handle
+  # and the nets whose wires only pass through the area: with them kept, the same shorts came back in every round (r26)
+  foreach name [nets_over $areas {Metal1 Metal2 Metal3} $nets] {
+    dict set nets $name 1
+  }
   return [list $count [dict keys $nets]]
+}
+
+# the nets outside skip whose wires on the layers given, or whose vias onto them, overlap one of the boxes; a box is
+# {x0 y0 x1 y1 owner} in database units, and the net named owner does not count for it
+proc nets_over {boxes layers skip} {
+  set step [ord::microns_to_dbu 10.0]
+  set tiles [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set tile_x [expr {$x0 / $step}]} {$tile_x <= $x1 / $step} {incr tile_x} {
+      for {set tile_y [expr {$y0 / $step}]} {$tile_y <= $y1 / $step} {incr tile_y} {
+        dict lappend tiles "$tile_x $tile_y" $box
+      }
+    }
+  }
+  # a wire's half width with its spacing, about that of Metal2
+  set half [ord::microns_to_dbu 0.15]
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {[dict exists $skip $name] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    set hit 0
+    while {!$hit} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      set shape ""
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        set layer [[$decoder getLayer] getName]
+        set last ""
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$last ne "" && $layer in $layers} {
+          lassign $last x0 y0
+          lassign $point x1 y1
+          set shape [list [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+            [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+        }
+        set last $point
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set upper [[$decoder getLayer] getName]
+        if {$last ne "" && ($layer in $layers || $upper in $layers)} {
+          lassign $last x y
+          set shape [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+        }
+        set layer $upper
+      }
+      if {$shape eq ""} continue
+      lassign $shape x0 y0 x1 y1
+      for {set tile_x [expr {$x0 / $step}]} {$tile_x <= $x1 / $step && !$hit} {incr tile_x} {
+        for {set tile_y [expr {$y0 / $step}]} {$tile_y <= $y1 / $step && !$hit} {incr tile_y} {
+          if {![dict exists $tiles "$tile_x $tile_y"]} continue
+          foreach box [dict get $tiles "$tile_x $tile_y"] {
+            lassign $box bx0 by0 bx1 by1 owner
+            if {$owner eq $name || $x1 < $bx0 || $x0 > $bx1 || $y1 < $by0 || $y0 > $by1} continue
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# the nets whose kept wires on Metal1 and Metal2 lie over a pin of a changed cell, which would leave the pin no access: in
+# r27's first route 6 of the 10 places of its last 20 shorts lay on such a wire
+proc pin_blocking_nets {changed skip} {
+  set margin [ord::microns_to_dbu 0.1]
+  set boxes {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set box [$iterm getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax] [$net getName]]
+    }
+  }
+  return [nets_over $boxes {Metal1 Metal2} $skip]
 }
 
 # the global route of the nets without guides
@@ -166,6 +259,11 @@ proc route_changed {changed folder} {
   foreach bterm [$block getBTerms] {
     touch [$bterm getNet]
   }
+  set blocking [pin_blocking_nets $changed $::touched]
+  foreach name $blocking {
+    dict set ::touched $name 1
+  }
+  note "[llength $blocking] nets with wires over the pins of changed cells"
   reroute [dict keys $::touched] $folder
   set signal_nets 0
   foreach net [$block getNets] {
@@ -200,6 +298,39 @@ proc route_changed {changed folder} {
   set handle [open $folder/rerouted_nets.txt w]
   puts $handle [join [lsort [dict keys $::touched]] "\n"]
   close $handle
+}
+
+# every placed cell outside insts is locked, so that only insts move; unlock_cells places them again
+proc lock_others {insts} {
+  set moving [dict create]
+  foreach inst $insts {
+    dict set moving $inst 1
+  }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $moving $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock_cells {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# legalization with padding sites on each side of insts
+proc legalize_padded {insts padding} {
+  foreach inst $insts {
+    dpl::set_padding_inst $inst $padding $padding
+  }
+  detailed_placement
+  foreach inst $insts {
+    dpl::set_padding_inst $inst 0 0
+  }
 }
 
 # the change's cells, by the list that the ECO stage writes
@@ -248,25 +379,9 @@ proc move_new_cells {file} {
   }
   # the caller has removed the fill: the router keeps the instances of its last run by name, and fill placed or renamed
   # between two of its runs stopped the next one (DRT-0297, try 8)
-  set moving_cells [dict create]
-  foreach inst $moving {
-    dict set moving_cells $inst 1
-    dpl::set_padding_inst $inst [expr {2 * $::env(RANGE_PADDING)}] [expr {2 * $::env(RANGE_PADDING)}]
-  }
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {![dict exists $moving_cells $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst $moving {
-    dpl::set_padding_inst $inst 0 0
-  }
+  set locked [lock_others $moving]
+  legalize_padded $moving [expr {2 * $::env(RANGE_PADDING)}]
+  unlock_cells $locked
   note "[llength $moving] new cells under violations moved"
   return $moving
 }
@@ -292,4 +407,108 @@ proc cell_places {} {
     dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   return $places
+}
+
+# timing modes of the repairs: functional, and scan shift for hold
+proc clock_mux {} {
+  return [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*" *clock_mux*]
+}
+proc shift_timing {} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+  unset_disable_timing -from A1 -to X [clock_mux]
+}
+proc func_timing {} {
+  set_disable_timing -from A1 -to X [clock_mux]
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# one line of the timing that the repairs read; true while anything misses
+proc timing_line {when} {
+  shift_timing
+  set shift_hold [sta::worst_slack -corner fast -min]
+  func_timing
+  set setup [sta::worst_slack -corner slow -max]
+  set hold [sta::worst_slack -corner fast -min]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  note [format "%s: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d slew and %d capacitance misses" $when $setup $hold \
+    $shift_hold $slews $caps]
+  return [expr {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slews > 0 || $caps > 0}]
+}
+
+# the release's cells with their masters, by the names of the start database, fill left out
+proc release_cells {before} {
+  set cells [dict create]
+  set new_names [new_cell_names]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && ![dict exists $new_names $name] && ![[$inst getMaster] isFiller]} {
+      dict set cells $inst [$inst getMaster]
+    }
+  }
+  return $cells
+}
+
+# a release cell that a repair resized takes its old master back, so that only the change's cells change
+proc keep_release {cells} {
+  set count 0
+  dict for {inst master} $cells {
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  return $count
+}
+
+proc hold_release {cells on} {
+  dict for {inst master} $cells {
+    $inst setDoNotTouch $on
+  }
+}
+
+# timing repair of the change with the release's cells as they are: sizing and pin swaps only on the change's cells, which
+# the repair may not resize while the release's cells are marked untouchable; buffers on any net of the change, which the
+# repair cannot insert in front of an untouchable load (RSZ-3006), so that step runs unmarked and its resizes of release
+# cells are undone. Setup buffers leave out RANGE_SETUP_DONT_USE: with buf_1 allowed, one repair strung twenty of them on one path.
+proc repair_change {cells} {
+  set reverted 0
+  set_dont_use $::env(ECO_DESIGN_DONT_USE)
+  repair_design
+  incr reverted [keep_release $cells]
+  unset_dont_use $::env(ECO_DESIGN_DONT_USE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_dont_use $::env(RANGE_SETUP_DONT_USE)
+  for {set pass 0} {$pass < $::env(RANGE_REPAIR_PASSES)} {incr pass} {
+    hold_release $cells 1
+    repair_timing -setup -setup_margin $::env(RANGE_SETUP_MARGIN) -skip_buffer_removal -sequence "sizeup,swap"
+    hold_release $cells 0
+    repair_timing -setup -setup_margin $::env(RANGE_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+      -sequence "buffer,split"
+    incr reverted [keep_release $cells]
+  }
+  unset_dont_use $::env(RANGE_SETUP_DONT_USE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_timing -hold -hold_margin $::env(RANGE_HOLD_MARGIN) -skip_buffer_removal
+  shift_timing
+  repair_timing -hold -hold_margin $::env(RANGE_HOLD_MARGIN) -skip_buffer_removal
+  func_timing
+  incr reverted [keep_release $cells]
+  note "repair: $reverted resizes of release cells undone"
+}
+
+# new and repaired cells are legalized with the release's cells locked
+proc legalize_change {cells} {
+  set moving {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $cells $inst] && ![[$inst getMaster] isFiller]} {
+      lappend moving $inst
+    }
+  }
+  set locked [lock_others $moving]
+  legalize_padded $moving $::env(RANGE_PADDING)
+  unlock_cells $locked
+  return $moving
 }

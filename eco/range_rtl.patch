@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-26 20:46:17.224034117 +0000
-+++ b/design.json	2026-12-26 20:46:17.424671533 +0000
+--- a/design.json	2026-12-27 04:27:47.186263740 +0000
++++ b/design.json	2026-12-27 04:27:47.196316636 +0000
 @@ -21,10 +21,12 @@
      "rtl/log2_level.sv",
      "rtl/window_sum.sv",
@@ -15,8 +15,8 @@ diff -ruN a/design.json b/design.json
      "rtl/amble_dlm.sv"
    ],
 diff -ruN a/rtl/alarm_hist.sv b/rtl/alarm_hist.sv
---- a/rtl/alarm_hist.sv	2026-12-26 20:40:34.837029194 +0000
-+++ b/rtl/alarm_hist.sv	2026-12-26 21:02:29.665863404 +0000
+--- a/rtl/alarm_hist.sv	2026-12-27 04:27:47.184012134 +0000
++++ b/rtl/alarm_hist.sv	2026-12-27 04:27:47.196668836 +0000
 @@ -28,6 +28,7 @@
    output logic              hist_read_ack,
  
@@ -34,8 +34,8 @@ diff -ruN a/rtl/alarm_hist.sv b/rtl/alarm_hist.sv
    logic [5:0]  window;
    logic [15:0] window_level;
 diff -ruN a/rtl/amble_dlm.sv b/rtl/amble_dlm.sv
---- a/rtl/amble_dlm.sv	2026-12-26 20:40:34.837143788 +0000
-+++ b/rtl/amble_dlm.sv	2026-12-26 21:02:29.669584842 +0000
+--- a/rtl/amble_dlm.sv	2026-12-27 04:27:47.184348213 +0000
++++ b/rtl/amble_dlm.sv	2026-12-27 04:27:47.196929253 +0000
 @@ -141,6 +141,10 @@
    logic [31:0]        loop_gains;
    logic [9:0]         gain_init;
@@ -126,8 +126,8 @@ diff -ruN a/rtl/amble_dlm.sv b/rtl/amble_dlm.sv
      .hist_read_req      (hist_read_req),
      .hist_read_word     (hist_read_word),
 diff -ruN a/rtl/csr.sv b/rtl/csr.sv
---- a/rtl/csr.sv	2026-12-26 20:40:34.837462706 +0000
-+++ b/rtl/csr.sv	2026-12-26 20:57:05.447570893 +0000
+--- a/rtl/csr.sv	2026-12-27 04:27:47.184541155 +0000
++++ b/rtl/csr.sv	2026-12-27 04:27:47.197241188 +0000
 @@ -42,6 +42,10 @@
    output logic [31:0]        loop_gains,
    output logic [9:0]         gain_init,
@@ -449,7 +449,7 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
  endmodule
 diff -ruN a/rtl/csr_range.sv b/rtl/csr_range.sv
 --- a/rtl/csr_range.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/csr_range.sv	2026-12-26 21:20:38.920471941 +0000
++++ b/rtl/csr_range.sv	2026-12-27 04:27:47.197624986 +0000
 @@ -0,0 +1,174 @@
 +module csr_range (
 +  input  logic        clk_free,
@@ -626,8 +626,8 @@ diff -ruN a/rtl/csr_range.sv b/rtl/csr_range.sv
 +
 +endmodule
 diff -ruN a/rtl/dlm_back.sv b/rtl/dlm_back.sv
---- a/rtl/dlm_back.sv	2026-12-26 20:40:34.837528038 +0000
-+++ b/rtl/dlm_back.sv	2026-12-26 21:02:36.896042313 +0000
+--- a/rtl/dlm_back.sv	2026-12-27 04:27:47.184593833 +0000
++++ b/rtl/dlm_back.sv	2026-12-27 04:27:47.197922253 +0000
 @@ -24,6 +24,10 @@
    input  logic [31:0]       loop_gains,
    input  logic [9:0]        gain_init,
@@ -723,8 +723,8 @@ diff -ruN a/rtl/dlm_back.sv b/rtl/dlm_back.sv
      .alarm_set        (alarm_set),
      .hist_clk         (hist_clk),
 diff -ruN a/rtl/level_pi.sv b/rtl/level_pi.sv
---- a/rtl/level_pi.sv	2026-12-26 20:40:34.837938567 +0000
-+++ b/rtl/level_pi.sv	2026-12-26 21:15:11.242357834 +0000
+--- a/rtl/level_pi.sv	2026-12-27 04:27:47.184942486 +0000
++++ b/rtl/level_pi.sv	2026-12-27 04:27:52.831847945 +0000
 @@ -18,14 +18,20 @@
    input  logic [31:0] loop_gains,
    input  logic [9:0]  gain_init,
@@ -777,7 +777,7 @@ diff -ruN a/rtl/level_pi.sv b/rtl/level_pi.sv
  
    always_comb begin
      logic [18:0] quotient;
-@@ -168,6 +173,155 @@
+@@ -168,6 +173,157 @@
    end
  
    // sequence
@@ -915,6 +915,8 @@ diff -ruN a/rtl/level_pi.sv b/rtl/level_pi.sv
 +    .tilt_sum           (tilt_sum),
 +    .gain_integral      (gain_integral),
 +    .tilt_integral      (tilt_integral),
++    .gain_code          (gain_code),
++    .tilt_code          (tilt_code),
 +    .gain_integral_next (gain_integral_next),
 +    .gain_integral_d    (gain_integral_d),
 +    .tilt_integral_next (tilt_integral_next),
@@ -933,7 +935,7 @@ diff -ruN a/rtl/level_pi.sv b/rtl/level_pi.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        state <= IDLE;
-@@ -185,85 +339,20 @@
+@@ -185,85 +341,20 @@
        eq_strobe <= 1'b0;
        event_dwell <= 1'b0;
      end else begin
@@ -1034,8 +1036,8 @@ diff -ruN a/rtl/level_pi.sv b/rtl/level_pi.sv
    end
  
 diff -ruN a/rtl/log2_level.sv b/rtl/log2_level.sv
---- a/rtl/log2_level.sv	2026-12-26 20:40:34.837990665 +0000
-+++ b/rtl/log2_level.sv	2026-12-26 21:02:29.667395563 +0000
+--- a/rtl/log2_level.sv	2026-12-27 04:27:47.185081437 +0000
++++ b/rtl/log2_level.sv	2026-12-27 04:27:47.198497340 +0000
 @@ -33,6 +33,7 @@
  
    output logic [63:0][17:0] level_table,
@@ -1055,8 +1057,8 @@ diff -ruN a/rtl/log2_level.sv b/rtl/log2_level.sv
    logic [63:0]       level_fresh;
 diff -ruN a/rtl/loop_range.sv b/rtl/loop_range.sv
 --- a/rtl/loop_range.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/loop_range.sv	2026-12-26 21:20:27.225783137 +0000
-@@ -0,0 +1,172 @@
++++ b/rtl/loop_range.sv	2026-12-27 04:27:52.831122416 +0000
+@@ -0,0 +1,187 @@
 +module loop_range (
 +  input  logic        clk,
 +  input  logic        rst_n,
@@ -1076,6 +1078,8 @@ diff -ruN a/rtl/loop_range.sv b/rtl/loop_range.sv
 +  input  logic [34:0] tilt_sum,
 +  input  logic [21:0] gain_integral,
 +  input  logic [23:0] tilt_integral,
++  input  logic [9:0]  gain_code,
++  input  logic [7:0]  tilt_code,
 +
 +  input  logic [21:0] gain_integral_next,
 +  output logic [21:0] gain_integral_d,
@@ -1111,6 +1115,14 @@ diff -ruN a/rtl/loop_range.sv b/rtl/loop_range.sv
 +  assign tilt_floor = (tilt_min > tilt_max) ? tilt_max : tilt_min;
 +
 +  // codes
++  // A code is limited from its register one step after the rne result is
++  // loaded (gain at step 8, tilt at step 9), so that the limit adds nothing to
++  // the rounding path; the port codes take the limited codes at step 9. At the
++  // rise of CTRL.EN and at a strobe without an update the limit is taken at
++  // once. The range stands still through a dwell end, whose range writes are
++  // held off.
++  logic [9:0] gain_code_source;
++  logic [7:0] tilt_code_source;
 +  logic       gain_code_below;
 +  logic       gain_code_above;
 +  logic       tilt_code_below;
@@ -1119,26 +1131,31 @@ diff -ruN a/rtl/loop_range.sv b/rtl/loop_range.sv
 +  logic [7:0] tilt_code_limited;
 +  logic       gain_code_limit;
 +  logic       tilt_code_limit;
-+  logic       eq_limit;
++  logic       eq_gain_limit;
++  logic       eq_tilt_limit;
 +
-+  assign gain_code_below = gain_code_next < gain_min;
-+  assign gain_code_above = gain_code_next > gain_max;
-+  assign tilt_code_below = tilt_code_next < tilt_min;
-+  assign tilt_code_above = tilt_code_next > tilt_max;
++  assign gain_code_source = enable_rise_seen ? gain_init : gain_code;
++  assign tilt_code_source = enable_rise_seen ? tilt_init : tilt_code;
 +
-+  assign gain_code_limited = gain_code_below ? gain_floor : gain_code_above ? gain_max : gain_code_next;
-+  assign tilt_code_limited = tilt_code_below ? tilt_floor : tilt_code_above ? tilt_max : tilt_code_next;
++  assign gain_code_below = gain_code_source < gain_min;
++  assign gain_code_above = gain_code_source > gain_max;
++  assign tilt_code_below = tilt_code_source < tilt_min;
++  assign tilt_code_above = tilt_code_source > tilt_max;
 +
-+  assign gain_code_limit = enable_rise_seen | strobe_held | ((state == UPDATE) & (step == 4'd7));
-+  assign tilt_code_limit = enable_rise_seen | strobe_held | ((state == UPDATE) & (step == 4'd8));
-+  assign eq_limit = enable_rise_seen | strobe_held;
++  assign gain_code_limited = gain_code_below ? gain_floor : gain_code_above ? gain_max : gain_code_source;
++  assign tilt_code_limited = tilt_code_below ? tilt_floor : tilt_code_above ? tilt_max : tilt_code_source;
++
++  assign gain_code_limit = enable_rise_seen | strobe_held | ((state == UPDATE) & (step == 4'd8));
++  assign tilt_code_limit = enable_rise_seen | strobe_held | ((state == UPDATE) & (step == 4'd9));
++  assign eq_gain_limit = enable_rise_seen | strobe_held;
++  assign eq_tilt_limit = tilt_code_limit;
 +
 +  assign gain_code_d = gain_code_limit ? gain_code_limited : gain_code_next;
 +  assign tilt_code_d = tilt_code_limit ? tilt_code_limited : tilt_code_next;
 +
-+  // the port codes equal the loop codes whenever the sequence is idle, so they share the limit
-+  assign eq_gain_d = eq_limit ? gain_code_limited : eq_gain_next;
-+  assign eq_tilt_d = eq_limit ? tilt_code_limited : eq_tilt_next;
++  // at step 9 the gain port code takes the gain code limited at step 8
++  assign eq_gain_d = eq_gain_limit ? gain_code_limited : eq_gain_next;
++  assign eq_tilt_d = eq_tilt_limit ? tilt_code_limited : eq_tilt_next;
 +
 +  // integrators, limited through their code bits
 +  logic [9:0]  gain_integral_code;
@@ -1230,8 +1247,8 @@ diff -ruN a/rtl/loop_range.sv b/rtl/loop_range.sv
 +
 +endmodule
 diff -ruN a/rtl/tilt_fit.sv b/rtl/tilt_fit.sv
---- a/rtl/tilt_fit.sv	2026-12-26 20:40:34.838686297 +0000
-+++ b/rtl/tilt_fit.sv	2026-12-26 21:02:29.664120780 +0000
+--- a/rtl/tilt_fit.sv	2026-12-27 04:27:47.186000247 +0000
++++ b/rtl/tilt_fit.sv	2026-12-27 04:27:47.198869998 +0000
 @@ -28,6 +28,7 @@
    input  logic [23:0]       divide_quotient,
  
@@ -1249,8 +1266,8 @@ diff -ruN a/rtl/tilt_fit.sv b/rtl/tilt_fit.sv
    logic [7:0]  step;
  
 diff -ruN a/rtl/window_sum.sv b/rtl/window_sum.sv
---- a/rtl/window_sum.sv	2026-12-26 20:40:34.838854412 +0000
-+++ b/rtl/window_sum.sv	2026-12-26 21:02:29.661782451 +0000
+--- a/rtl/window_sum.sv	2026-12-27 04:27:47.186147543 +0000
++++ b/rtl/window_sum.sv	2026-12-27 04:27:47.199100820 +0000
 @@ -21,6 +21,7 @@
    input  logic              back_idle,
  

@@ -10,6 +10,8 @@ library_files = os.environ["LAYOUT_LEFS"].split()
 
 # unit of an instance by its hierarchical name, first match wins
 units = [
+    ("u_back.u_level_pi.u_range.", "release 2.1 range change", 0x00ff00),
+    ("u_csr.u_range.", "release 2.1 range change", 0x00ff00),
     ("u_front.u_smp_in.", "sample port and window", 0x1f77b4),
     ("u_front.u_pfb_window.", "sample port and window", 0x1f77b4),
     ("u_front.u_fft_", "transform", 0x17becf),

@@ -236,12 +236,13 @@ sources.VSS = [
   ["TopMetal1", 2000.88, 600.0], ["TopMetal1", 2000.88, 800.0], ["TopMetal1", 2000.88, 1000.0], ["TopMetal1", 2000.88, 1200.0],
 ]
 
-# the change's own bounds, derived in the run record of r26
-# cells: the 1,626 cells of the two range modules and 3 clock gate copies (36 range flops under the fanout limit of 8),
-# and up to 171 more (about 10%) for the repair's buffers and antenna diodes on the change's paths
+# the change's own bounds, derived in the run records of r26 and r27
+# cells: the 1,708 cells of the two range modules (r27's RTL, which limits each code from its register a step after the
+# rounding), 3 clock gate copies (36 range flops under the fanout limit of 8), and up to 171 more (10% of the modules'
+# cells) for the repairs' buffers and antenna diodes on the change's paths
 [[goal]]
 figure = "cells_added"
-max = 1800
+max = 1900
 
 # nets: those on the change's pins, scan links and clock leaves, those of release cells within 3 um of a new cell and
 # those on the memories and ports (9,465), with up to three rip-up rounds and the repair's nets, against 74,968 for a
