@@ -447,12 +447,17 @@ $(RANGE_FLOW)/6_range_eco.odb: $(RANGE_STAMPS)/eco
 # repair and legalization with RANGE_REPAIR_PASSES setup passes each, and again on the extracted wires after it
 export RANGE_SETUP_MARGIN ?= 0.1
 export RANGE_HOLD_MARGIN ?= 0.01
+# the repair on extracted wires, whose edited nets are routed again after it: in r27's try 11 its +0.117 ns setup and
+# +0.012 ns hold on that estimate came out at -0.053 ns and -0.013 ns once routed
+export RANGE_ROUTED_SETUP_MARGIN ?= 0.25
+export RANGE_ROUTED_HOLD_MARGIN ?= 0.04
 export RANGE_REPAIR_ROUNDS ?= 2
 export RANGE_REPAIR_PASSES ?= 2
 # setup repair buffers: with sg13g2_buf_1 allowed, one repair strung twenty of them on one path
 export RANGE_SETUP_DONT_USE ?= sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 RANGE_REPAIR_VARS := $(RANGE_ROUTE_VARS) SDC_FILE SHIFT_SDC_FILE RCX_RULES RANGE_SETUP_MARGIN RANGE_HOLD_MARGIN ECO_DESIGN_DONT_USE \
-  RANGE_REPAIR_ROUNDS RANGE_REPAIR_PASSES RANGE_PLACE_DENSITY RANGE_SETUP_DONT_USE
+  RANGE_REPAIR_ROUNDS RANGE_REPAIR_PASSES RANGE_PLACE_DENSITY RANGE_SETUP_DONT_USE RANGE_ROUTED_SETUP_MARGIN \
+  RANGE_ROUTED_HOLD_MARGIN
 
 $(RANGE_STAMPS)/repair: $(RANGE_FLOW)/6_range_eco.odb FORCE
 	$(call stamp,$< flow/open.tcl flow/wire_rc.tcl flow/parasitics.tcl eco/range_route.tcl eco/range_repair.tcl $(CONSTRAINTS),$(RANGE_REPAIR_VARS))

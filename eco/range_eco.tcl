@@ -632,7 +632,7 @@ set release [release_cells $before]
 for {set round 0} {$round < $::env(RANGE_REPAIR_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   if {![timing_line "placement, repair round $round"]} break
-  repair_change $release
+  repair_change $release $::env(RANGE_SETUP_MARGIN) $::env(RANGE_HOLD_MARGIN)
   legalize_change $release
 }
 estimate_parasitics -placement

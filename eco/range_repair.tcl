@@ -46,7 +46,7 @@ set changed {}
 if {$timing_open} {
   estimate_parasitics -placement
   read_corner_spefs $folder
-  repair_change $release
+  repair_change $release $::env(RANGE_ROUTED_SETUP_MARGIN) $::env(RANGE_ROUTED_HOLD_MARGIN)
   legalize_change $release
   # the cells that the repair added, resized or moved
   foreach inst [$block getInsts] {

@@ -274,24 +274,30 @@ proc route_changed {changed folder} {
   note "nets routed again: [dict size $::touched] of $signal_nets ($neighbours cells beside a changed cell)"
 
   # the router cannot move a kept wire and stalls on the last shorts against one (21 left after ten passes in the first
-  # try), so each round takes up the nets of the violations left and of the cells around them
+  # try), so each round takes up the nets of the violations left and of the cells around them, and any net that has lost
+  # its wires: 150 untouched nets of r27's try 11 had none after its antenna rounds, which routed nothing after them.
+  # Each antenna repair is followed by the same rounds.
   set round 0
+  set antenna_round 0
   while {1} {
     detailed_route -droute_end_iter $::env(RANGE_ROUTE_ITERATIONS) -output_drc $folder/drc.rpt -verbose 1
     lassign [drc_nets $folder/drc.rpt] violations nets
-    note "route round $round: $violations violations, [llength $nets] nets on them"
-    if {$violations == 0 || $round >= $::env(RANGE_ROUTE_ROUNDS)} break
-    foreach name $nets {
-      dict set ::touched $name 1
+    set lost [unrouted_nets]
+    note "route round $round: $violations violations, [llength $nets] nets on them, [llength $lost] nets without wires"
+    if {($violations > 0 || [llength $lost] > 0) && $round < $::env(RANGE_ROUTE_ROUNDS)} {
+      set nets [concat $nets $lost]
+      foreach name $nets {
+        dict set ::touched $name 1
+      }
+      reroute $nets $folder
+      incr round
+      continue
     }
-    reroute $nets $folder
-    incr round
-  }
-  set round 0
-  while {[check_antennas] && $round < $::env(ANTENNA_ROUNDS)} {
+    if {$violations > 0 || [llength $lost] > 0 || $antenna_round >= $::env(ANTENNA_ROUNDS) || ![check_antennas]} break
     repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-    detailed_route -droute_end_iter $::env(RANGE_ROUTE_ITERATIONS) -output_drc $folder/drc.rpt -verbose 1
-    incr round
+    incr antenna_round
+    note "antenna round $antenna_round"
+    set round 0
   }
   check_antennas -report_file $folder/antennas.rpt
   note "nets routed again in all: [dict size $::touched]"
@@ -331,6 +337,18 @@ proc legalize_padded {insts padding} {
   foreach inst $insts {
     dpl::set_padding_inst $inst 0 0
   }
+}
+
+# signal and clock nets with two pins or more and no wires
+proc unrouted_nets {} {
+  set names {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
 }
 
 # the change's cells, by the list that the ECO stage writes
@@ -473,7 +491,7 @@ proc hold_release {cells on} {
 # the repair may not resize while the release's cells are marked untouchable; buffers on any net of the change, which the
 # repair cannot insert in front of an untouchable load (RSZ-3006), so that step runs unmarked and its resizes of release
 # cells are undone. Setup buffers leave out RANGE_SETUP_DONT_USE: with buf_1 allowed, one repair strung twenty of them on one path.
-proc repair_change {cells} {
+proc repair_change {cells setup_margin hold_margin} {
   set reverted 0
   set_dont_use $::env(ECO_DESIGN_DONT_USE)
   repair_design
@@ -483,17 +501,17 @@ proc repair_change {cells} {
   set_dont_use $::env(RANGE_SETUP_DONT_USE)
   for {set pass 0} {$pass < $::env(RANGE_REPAIR_PASSES)} {incr pass} {
     hold_release $cells 1
-    repair_timing -setup -setup_margin $::env(RANGE_SETUP_MARGIN) -skip_buffer_removal -sequence "sizeup,swap"
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -sequence "sizeup,swap"
     hold_release $cells 0
-    repair_timing -setup -setup_margin $::env(RANGE_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
       -sequence "buffer,split"
     incr reverted [keep_release $cells]
   }
   unset_dont_use $::env(RANGE_SETUP_DONT_USE)
   set_dont_use $::env(DONT_USE_CELLS)
-  repair_timing -hold -hold_margin $::env(RANGE_HOLD_MARGIN) -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
   shift_timing
-  repair_timing -hold -hold_margin $::env(RANGE_HOLD_MARGIN) -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
   func_timing
   incr reverted [keep_release $cells]
   note "repair: $reverted resizes of release cells undone"
