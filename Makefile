@@ -459,27 +459,36 @@ RANGE_REPAIR_VARS := $(RANGE_ROUTE_VARS) SDC_FILE SHIFT_SDC_FILE RCX_RULES RANGE
   RANGE_REPAIR_ROUNDS RANGE_REPAIR_PASSES RANGE_PLACE_DENSITY RANGE_SETUP_DONT_USE RANGE_ROUTED_SETUP_MARGIN \
   RANGE_ROUTED_HOLD_MARGIN
 
-$(RANGE_STAMPS)/repair: $(RANGE_FLOW)/6_range_eco.odb FORCE
-	$(call stamp,$< flow/open.tcl flow/wire_rc.tcl flow/parasitics.tcl eco/range_route.tcl eco/range_repair.tcl $(CONSTRAINTS),$(RANGE_REPAIR_VARS))
+# a repair round: input database, output database, the folder of the round and the routing report of the stage before
+define range_repair
+$$(RANGE_STAMPS)/$(3): $$(RANGE_FLOW)/$(1) FORCE
+	$$(call stamp,$$< flow/open.tcl flow/wire_rc.tcl flow/parasitics.tcl eco/range_route.tcl eco/range_repair.tcl $$(CONSTRAINTS),$$(RANGE_REPAIR_VARS))
 
-$(RANGE_FLOW)/6_range_repair.odb: $(RANGE_STAMPS)/repair
-	@echo "stage range repair"
-	@start=$$SECONDS; \
-	if ! FLOW_BUILD=$(RANGE_FLOW) RANGE_INPUT=6_range_eco.odb RANGE_EXTRACT_ONLY=1 \
-	  $(OPENROAD) eco/range_repair.tcl > $(RANGE_FLOW)/logs/range_extract.log 2>&1; then \
-	  tail -n 30 $(RANGE_FLOW)/logs/range_extract.log; echo "stage range repair failed, see $(RANGE_FLOW)/logs/range_extract.log"; exit 1; \
+$$(RANGE_FLOW)/$(2): $$(RANGE_STAMPS)/$(3)
+	@echo "stage $(3)"
+	@start=$$$$SECONDS; \
+	if ! FLOW_BUILD=$$(RANGE_FLOW) RANGE_INPUT=$(1) RANGE_FOLDER=$(3) RANGE_DRC=$(4) RANGE_EXTRACT_ONLY=1 \
+	  $$(OPENROAD) eco/range_repair.tcl > $$(RANGE_FLOW)/logs/$(3)_extract.log 2>&1; then \
+	  tail -n 30 $$(RANGE_FLOW)/logs/$(3)_extract.log; echo "stage $(3) failed, see $$(RANGE_FLOW)/logs/$(3)_extract.log"; exit 1; \
 	fi; \
-	if ! FLOW_BUILD=$(RANGE_FLOW) RANGE_INPUT=6_range_eco.odb RANGE_EXTRACT_ONLY=0 RANGE_OUTPUT=6_range_repair.odb \
-	  $(OPENROAD) eco/range_repair.tcl > $(RANGE_FLOW)/logs/range_repair.log 2>&1; then \
-	  tail -n 30 $(RANGE_FLOW)/logs/range_repair.log; echo "stage range repair failed, see $(RANGE_FLOW)/logs/range_repair.log"; exit 1; \
+	if ! FLOW_BUILD=$$(RANGE_FLOW) RANGE_INPUT=$(1) RANGE_FOLDER=$(3) RANGE_DRC=$(4) RANGE_EXTRACT_ONLY=0 RANGE_OUTPUT=$(2) \
+	  $$(OPENROAD) eco/range_repair.tcl > $$(RANGE_FLOW)/logs/$(3).log 2>&1; then \
+	  tail -n 30 $$(RANGE_FLOW)/logs/$(3).log; echo "stage $(3) failed, see $$(RANGE_FLOW)/logs/$(3).log"; exit 1; \
 	fi; \
-	echo "range repair $$((SECONDS - start)) s" | tee -a $(RANGE_FLOW)/reports/runtimes.txt
+	echo "$(3) $$$$((SECONDS - start)) s" | tee -a $$(RANGE_FLOW)/reports/runtimes.txt
+endef
 
-range-eco: $(RANGE_FLOW)/6_range_repair.odb
+# two rounds: the first takes up what the ECO's route left, the second what the first one's route gave back (r27: its
+# +0.251 ns setup on the estimate came out at -0.305 ns once every new cell's nets had been routed again); a round with
+# nothing open passes its database on unchanged
+$(eval $(call range_repair,6_range_eco.odb,6_range_repair.odb,range_repair,range_eco/drc.rpt))
+$(eval $(call range_repair,6_range_repair.odb,6_range_repair2.odb,range_repair2,range_repair/drc.rpt))
+
+range-eco: $(RANGE_FLOW)/6_range_repair2.odb
 
 # final database, stream and views of release 2.1, by the same rules as release 2.0's
-range-views: $(RANGE_FLOW)/6_range_repair.odb $(RANGE_FLOW)/results/1_synth.v
-	@$(MAKE) --no-print-directory FLOW_BUILD=$(RANGE_FLOW) FINAL_SOURCE=6_range_repair.odb gds views
+range-views: $(RANGE_FLOW)/6_range_repair2.odb $(RANGE_FLOW)/results/1_synth.v
+	@$(MAKE) --no-print-directory FLOW_BUILD=$(RANGE_FLOW) FINAL_SOURCE=6_range_repair2.odb gds views
 
 # picture of release 2.1's final layout, the range change in green
 runs/range_layout.png: $(RANGE_FLOW)/final.odb flow/layout_image.py

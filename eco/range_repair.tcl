@@ -8,7 +8,8 @@ source flow/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
-set folder $build/range_repair
+# each repair round has its own folder, and reads the routing report of the stage before it
+set folder $build/$::env(RANGE_FOLDER)
 file mkdir $folder
 
 # the extraction runs in a session of its own: it drops the router's minimum-area patches from the session's wires, and a
@@ -25,7 +26,7 @@ read_corner_spefs $folder
 func_timing
 
 # violations that the ECO's router left are taken up here too
-set route_report $build/range_eco/drc.rpt
+set route_report $build/$::env(RANGE_DRC)
 lassign [drc_nets $route_report] violations violation_nets
 note "$violations routing violations left by the ECO stage"
 set timing_open [timing_line "before"]
