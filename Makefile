@@ -385,6 +385,8 @@ export RANGE_ROUTE_ITERATIONS ?= 8
 export RANGE_ROUTE_ROUNDS ?= 3
 # sites of padding on each side of a new cell while it is legalized
 export RANGE_PADDING ?= 1
+# the buffer behind each new clock gate
+export RANGE_GATE_BUFFER ?= sg13g2_buf_8
 # target density of the global placement of the new cells among the locked release cells
 export RANGE_PLACE_DENSITY ?= 0.75
 export RANGE_CONGESTION_ITERATIONS ?= 10
@@ -457,7 +459,7 @@ export RANGE_REPAIR_PASSES ?= 2
 export RANGE_SETUP_DONT_USE ?= sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 RANGE_REPAIR_VARS := $(RANGE_ROUTE_VARS) SDC_FILE SHIFT_SDC_FILE RCX_RULES RANGE_SETUP_MARGIN RANGE_HOLD_MARGIN ECO_DESIGN_DONT_USE \
   RANGE_REPAIR_ROUNDS RANGE_REPAIR_PASSES RANGE_PLACE_DENSITY RANGE_SETUP_DONT_USE RANGE_ROUTED_SETUP_MARGIN \
-  RANGE_ROUTED_HOLD_MARGIN
+  RANGE_ROUTED_HOLD_MARGIN RANGE_GATE_BUFFER
 
 # a repair round: input database, output database, the folder of the round and the routing report of the stage before
 define range_repair

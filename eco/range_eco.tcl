@@ -253,6 +253,28 @@ if {[llength $copies]} {
   lappend added {*}$copies
 }
 
+# each new clock gate drives its registers through a clock buffer, as the release's gates do: driven by the gate alone,
+# eight flops saw 536.7 ps of clock slew against 150 (r27)
+set gate_buffers {}
+foreach gate [concat $gates $copies] {
+  set output [[$gate findITerm GCLK] getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(RANGE_GATE_BUFFER)] "[$gate getName]_buffer"]
+  set buffered [odb::dbNet_create $block "[$output getName]_buffered"]
+  $buffered setSigType [$output getSigType]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm X] connect $buffered
+  lappend gate_buffers $buffer
+}
+note [format "%d clock gate buffers, legalized at most %.1f um from their estimate" [llength $gate_buffers] \
+  [place_new $gate_buffers]]
+lappend added {*}$gate_buffers
+
 # clock
 # a new register or clock gate joins the tree of its clock at the nearest leaf that has room under the fanout limit of 8
 proc tree_leaves {roots} {
@@ -266,18 +288,27 @@ proc tree_leaves {roots} {
     dict set seen $net 1
     set sinks 0
     set loads 0
+    set kinds {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       incr loads
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![dict exists $::new_cells $inst]} {
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] && ![dict exists $::new_cells $inst]} {
         lappend todo [[$inst findITerm X] getNet]
       } else {
         incr sinks
+        if {[string match sg13g2_slgcp_* $master]} {
+          lappend kinds gate
+        } elseif {[$inst findITerm Q] ne "NULL"} {
+          lappend kinds register
+        } else {
+          lappend kinds other
+        }
       }
     }
     if {$sinks > 0} {
-      lappend leaves [list $net $loads]
+      lappend leaves [list $net $loads [lsort -unique $kinds]]
     }
   }
   return $leaves
@@ -334,8 +365,12 @@ foreach inst [concat $flops $gates $copies] {
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 0
+  # a register joins a net that clocks registers only, at the depth of the other registers: hung on a net that clocks
+  # gates, a new flop came 1.32 ns early in scan shift (r27)
+  set gate [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
   foreach leaf [tree_leaves [tree_roots $source]] {
-    lassign $leaf net loads
+    lassign $leaf net loads kinds
+    if {!$gate && $kinds ne "register"} continue
     if {[dict exists $leaf_room $net]} {
       set loads [dict get $leaf_room $net]
     }

@@ -3,6 +3,7 @@
 proc note {text} {
   puts "range eco: $text"
   puts $::report $text
+  flush $::report
 }
 
 # the fill cells, so that the gaps filled again can take their old names
