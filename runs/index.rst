@@ -252,3 +252,12 @@ parasitics, later ones on extracted parasitics.
      - 
      - 30 (try 9)
      - 
+   * - :doc:`r27_range_eco`
+     - a0a9704 to 864ea59
+     - release 2.1 ECO on r23's database: placed by the global placer, repaired before and after its route, routed and antenna-clean with 0 release cells changed (try 12), views and sign-off run; setup, clock pin slew and one port skew miss
+     - -0.305
+     - -0.716
+     - +0.013
+     - 
+     - 0
+     - 

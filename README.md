@@ -21,7 +21,9 @@ routed database of r23 (func and shift; slow, typical and fast corners),
 and every own script passes on it. Release 2.0 is that database; see
 [Release 2.0](#release) for how the run was made and what it was not.
 Release 2.1, which adds the programmable equalizer code range as an ECO on
-release 2.0's routed database, is not signed off yet; see
+release 2.0's routed database, is not signed off yet: its ECO now routes
+clean with no release cell changed, but setup, the clock slew behind its
+new clock gates and one port skew still miss (r27); see
 [Release 2.1](#range).
 
 ## Targets
@@ -85,16 +87,29 @@ Closed:
   and the sample-input hold miss of r14 (r19 onwards).
 
 <a id="open"></a>Open and weak points (`signoff/pending` is empty):
-- Release 2.1: the ECO's routing, its repair, views and sign-off (see
-  [Release 2.1](#range)). The ECO's global route is a plain `global_route`
-  of the nets without guides, since its incremental mode did not finish on
-  the change (r26). The range logic is 1,626 cells (1,348 of them in
-  `loop_range`), which crowds the loop's corner; a smaller form of it was
-  not tried.
-- `flow/scan_chains.tcl`, `flow/eco.tcl` and `eco/range_eco.tcl`,
-  `eco/range_repair.tcl` repeat the clock-port walk and the mode switches
-  (duplicates D1 to D3); the release 2.0 scripts stay as they are, so that
-  their stages rebuild release 2.0 unchanged.
+- Release 2.1 is not signed off (see [Release 2.1](#range) and
+  `runs/r27_range_eco.rst`). On r27's database `signoff run
+  signoff/amble_dlm_range.toml` fails setup (-0.305 ns, `tilt_sum` through
+  the range logic's own rounding to `event_range`, 7 endpoints), the clock
+  pin slew behind the new clock gates (536.7 ps against 150, 36 pins: each
+  new gate drives its eight flops without a buffer) and the scan-mode port
+  skew of one new flop (`u_csr.u_range.event_range_q`, 1.323 ns against
+  1.2, hung on a high clock net that drives clock gates); 864ea59 adds a clock
+  buffer behind each new gate and hangs new flops on register leaves only,
+  which has run through the ECO's placement and clock steps but not been
+  routed or signed off. A second repair round on the routed database
+  (fa9bedf, run on a copy) stalled at 20 shorts. The own scripts have not
+  run on a release 2.1 database.
+- The ECO's global route is a plain `global_route` of the nets without
+  guides, since its incremental mode did not finish on the change (r26).
+  Each antenna repair strips some untouched nets of their wires (150 in
+  r27's try 12), which the next rip-up round routes again.
+- `flow/scan_chains.tcl`, `flow/eco.tcl`, `flow/cts.tcl`,
+  `scripts/check_floorplan.tcl` and `eco/range_eco.tcl`,
+  `eco/range_route.tcl` repeat the clock-port walk, the mode switches and
+  the buffer behind a clock gate (duplicates D1 to D3 and the gate buffer
+  of 864ea59); the release 2.0 scripts stay as they are, so that their
+  stages rebuild release 2.0 unchanged.
 - The ECO still routes the whole design again in each round (`ECO_ROUTE =
   full`); each full reroute gave back about 0.15 ns of the repair's own
   estimate in r21, r23 and r24, and the incremental reroute stalled on shorts
@@ -167,36 +182,57 @@ so the change adds cells and removes none. The ECO (`make range-eco`):
 2. lifts the kept modules' cells into release 2.0's final database and binds
    each of their inputs by name to a register or clock-gate pin or a port,
    the only names that survive flattening (`eco/range_extract.py`);
-3. places the new cells in free sites beside their loads with every release
-   cell locked, gives a new clock gate a copy for every eight registers,
-   hangs each new clock pin on the nearest leaf with room under the fanout
-   limit, and stitches the new scan flops into the nearest chain, then moves
-   flops across chain boundaries until the eight chains are equal again;
+3. places the new cells with the global placer among the locked release
+   cells, gives a new clock gate a copy for every eight registers and a
+   clock buffer, hangs each new clock pin on the nearest leaf with room under
+   the fanout limit (a flop on a leaf that clocks registers only),
+   stitches the new scan flops into the nearest chain and moves flops
+   across chain boundaries until the eight chains are equal again, and
+   repairs the change's timing on the placement estimate;
 4. routes again only the nets that the change touches, the nets of the cells
    beside a new cell, and the nets on the memories and ports, then repairs
-   what the change left open on extracted wires (`eco/range_repair.tcl`).
+   what the change left open on extracted wires in two rounds
+   (`eco/range_repair.tcl`).
 
 `signoff/amble_dlm_range.toml` signs it off with the same locked limits, the
 patched copy's RTL and bench, and a `[frozen]` table whose start is release
 2.0's final database (ports, pins, pin order, outline and placement kept).
 
-State: the ECO stage is written and runs to a placed, scan-stitched,
-clocked and routed database, routing again 9,509 of 76,620 nets (12%), but
-it does not close yet (`runs/r26_range_eco.rst`): 30 Metal2 shorts stay at
-the pins of new cells, and setup misses by 13.8 ns on the lifted logic,
-whose minimum-size gates drive the long wires to cells placed up to 245 um
-away; the repair stage brings that to -3.0 ns on its estimate and meets
-hold. The final stage, views, a full `signoff run
-signoff/amble_dlm_range.toml` and the own scripts have not run on it. On the ECO's placed database (before routing), `signoff
-run --only logic` passes: `equiv` proves the lifted cells equal to the
-patched RTL's synthesis register by register, `rtl`, `structure` and
-`crossings` pass, and `frozen` finds ports, pins, pin order, outline and the
-placement of every release cell unchanged, with 1,629 cells added and none
-removed, resized or moved. Release 2.1
-is **not signed off**. Its function checks pass on the patched copy: all
-twelve bench runs, 97.97% of lines and 96.81% of branches, and 27 of 30
-and 17 of 20 mutants caught (`signoff run signoff/amble_dlm_range.toml
---only lock,design,bench,coverage,mutants`, also in CI).
+The ECO stage places the new cells with the global placer among the locked
+release cells, repairs the change on the placement estimate before its
+route (sizing only the change's cells, buffering any net of the change, and
+undoing any resize of a release cell), routes again the nets of the
+changed cells, of the cells beside them, of the memories and ports, and the
+nets whose kept wires lie over a changed cell's pin, and takes up the
+violations, antenna repairs and any net left without wires in rip-up
+rounds. The repair stage then reads the extracted wires, written in a
+session of its own, and repairs and routes again what still misses
+(`runs/r27_range_eco.rst`). The range logic limits each code from its
+register one step after the rounding, so that the limit stays off release
+2.0's rounding path.
+
+State: the ECO runs from release 2.0's final database to a routed, DRC- and
+antenna-clean database with views (r27, try 12, `make signoff-range` at
+3ed0c68 in a development build whose release 2.0 stages are r23's
+database): 1,708 lifted cells, 1,877 cells added in all, 7,536 nets
+routed again by the tool's count (against 74,968 for a full reroute), no
+release cell moved, removed or resized, eight chains of 896 flops, ECO stage
+3,152 s and repair 3,718 s. `signoff run signoff/amble_dlm_range.toml`
+passes 28 checks, among them `frozen`, `equiv`, `rtl`, `drc`, `lvs`,
+`antenna`, `routing`, `ir`, `power`, `gatesim` and the goals, and fails
+two, `slack` and `clocks` (SIGNOFF FAIL, see [Open](#open)); release 2.1
+is **not signed off**. A second repair round (fa9bedf) routes only its own
+changes; run on a copy of try 12's database, it
+reached +0.251 ns setup and +0.047 ns hold on its estimate with 37 buffers,
+but its route stood at 20 Metal2 shorts after three rip-up rounds. 864ea59 adds a clock buffer behind each new
+clock gate and hangs new flops on register leaves only; it has run through
+the ECO stage's placement and clock steps, not further.
+
+Its function checks pass on the patched copy (`signoff run
+signoff/amble_dlm_range.toml --only lock,design,bench,coverage,mutants`,
+also in CI): all twelve bench runs, 97.97% of lines and 96.82% of
+branches, and 27 of 30 and 16 of 20 mutants caught, the survivors all in
+release 2.0's modules (r27).
 
 The release 2.0 bench case `resets` reads 0x017 as an unlisted address and
 `IRQ_EN[7]` as a reserved bit, both of which release 2.1 defines, so the
@@ -227,14 +263,15 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the model's self-tests and the case check, `signoff run
-signoff/amble_dlm.toml --only lock,design,bench,coverage,mutants` and, beside
-it, the same on release 2.1's patched copy (`signoff/amble_dlm_range.toml`,
-after `make range-tree`), the four-state reset simulation, the flow through
-placement with its floorplan and scan checks, and `signoff run --early` on
-the placed design. A fresh clone of 33d9e44 with an empty HOME passed
-it in 1,276 s (8 passed) with nothing else running, which is over the
-20-minute aim (release 2.0's checks alone took about 17 minutes).
+It runs the model's self-tests and the case check, then side by side:
+`signoff run signoff/amble_dlm.toml --only
+lock,design,bench,coverage,mutants`, the same on release 2.1's patched copy
+(`signoff/amble_dlm_range.toml`, after `make range-tree`), the four-state
+reset simulation, and the flow through placement with its floorplan and
+scan checks followed by `signoff run --early` on the placed design. A fresh
+clone of 3ed0c68 with an empty HOME passed it in 1,143 s (7 passed), with
+an ECO run of 8 threads beside it for the whole time; run one after the
+other, the same checks took 1,276 s at 33d9e44.
 
 Other targets, one for each stage: `make synth`, `make floorplan`, `make
 place`, `make cts`, `make global-route`, `make route`, `make eco` (up to
