@@ -256,6 +256,25 @@ antennas and IR drop pass on the ECO's database; three things miss:
   high in the tree that clocks clock gates, so its clock arrives 1.3 ns
   before the mean.
 
+The own scripts that ``make signoff-range`` runs after the sign-off, on the
+same database (``build/range/flow/checks``)::
+
+  SCAN PASS
+  XSIM PASS eq_gain 512 eq_tilt 128 eq_strobe 0 reg_ack 0 irq 0 at 15565.7 ns
+  2_4_grid.odb           cells  63419    945299 um2  macros  598210 um2  core  2843294 um2  utilization 54.29%
+  final.odb              cells  78012   1146891 um2  macros  598210 um2  core  2843294 um2  utilization 61.38%
+  clock_insertion: pass, insertion delay 2.672 ns, limit 2.7 ns
+  gating_share: pass, 98.7% of flops behind clock gates, limit 85%
+
+The idle and half-rate power and the TopMetal2 rule script had not finished
+when this record was written (the power harness was still being built at
+09:57).
+
+Against release 2.0 (r23): setup +0.150 ns before, -0.305 ns after; hold
++0.0136 ns before, +0.0128 ns after (the sign-off's hold figure); clock
+insertion 2.677 ns before, 2.672 ns after; final utilization 60.64% before,
+61.38% after; flops behind clock gates 98.7% in both.
+
 864ea59 puts a clock buffer (``sg13g2_buf_8``) behind each new gate and
 hangs a new flop only on a net that clocks registers alone. Run through
 the ECO stage's placement and clock steps only (4 threads, stopped there),

@@ -98,8 +98,12 @@ Closed:
   buffer behind each new gate and hangs new flops on register leaves only,
   which has run through the ECO's placement and clock steps but not been
   routed or signed off. A second repair round on the routed database
-  (fa9bedf, run on a copy) stalled at 20 shorts. The own scripts have not
-  run on a release 2.1 database.
+  (fa9bedf, run on a copy) stalled at 20 shorts. On try 12's database the
+  own scripts give: scan flush passes (8 chains of 896), the four-state
+  reset simulation passes, utilization 54.29% at the start and 61.38%
+  final, clock insertion 2.672 ns, 98.7% of flops behind clock gates,
+  and the TopMetal2 rule and the idle and half-rate power had not
+  finished when this landed.
 - The ECO's global route is a plain `global_route` of the nets without
   guides, since its incremental mode did not finish on the change (r26).
   Each antenna repair strips some untouched nets of their wires (150 in
@@ -210,6 +214,12 @@ session of its own, and repairs and routes again what still misses
 (`runs/r27_range_eco.rst`). The range logic limits each code from its
 register one step after the rounding, so that the limit stays off release
 2.0's rounding path.
+
+![final layout of release 2.1, r27 try 12](runs/range_layout.png)
+
+The picture is the final layout of r27's try 12 (`make
+runs/range_layout.png`), with the cells of the range change in bright green
+beside the loop in the upper right.
 
 State: the ECO runs from release 2.0's final database to a routed, DRC- and
 antenna-clean database with views (r27, try 12, `make signoff-range` at
