@@ -33,6 +33,7 @@ set timing_open [timing_line "before"]
 if {!$timing_open && $violations == 0} {
   note "nothing open, the database goes on unchanged"
   close $report
+  file copy -force $route_report $folder/drc.rpt
   file copy -force $build/$::env(RANGE_INPUT) $build/$::env(RANGE_OUTPUT)
   exit
 }
@@ -77,6 +78,18 @@ if {$violations > 0} {
   }
 }
 route_changed $changed $folder
+
+# a round whose route does not close is dropped: its input goes on, with the routing report that came with it
+lassign [drc_nets $folder/drc.rpt] violations_left nets_left
+set lost [unrouted_nets]
+if {$violations_left > 0 || [llength $lost] > 0} {
+  note "route left $violations_left violations and [llength $lost] nets without wires: the round is dropped, its input goes on"
+  file rename -force $folder/drc.rpt $folder/drc_dropped.rpt
+  file copy -force $route_report $folder/drc.rpt
+  close $report
+  file copy -force $build/$::env(RANGE_INPUT) $build/$::env(RANGE_OUTPUT)
+  exit
+}
 restore_fill $fill
 global_connect
 note "release cells moved or resized: [release_changes $before]"

@@ -1058,7 +1058,7 @@ diff -ruN a/rtl/log2_level.sv b/rtl/log2_level.sv
 diff -ruN a/rtl/loop_range.sv b/rtl/loop_range.sv
 --- a/rtl/loop_range.sv	1970-01-01 00:00:00.000000000 +0000
 +++ b/rtl/loop_range.sv	2026-12-27 04:27:52.831122416 +0000
-@@ -0,0 +1,187 @@
+@@ -0,0 +1,202 @@
 +module loop_range (
 +  input  logic        clk,
 +  input  logic        rst_n,
@@ -1234,13 +1234,28 @@ diff -ruN a/rtl/loop_range.sv b/rtl/loop_range.sv
 +  assign tilt_result_outside = tilt_quotient[18] || (tilt_quotient[17:8] != '0)
 +                            || (tilt_quotient[7:0] < tilt_min) || (tilt_quotient[7:0] > tilt_max);
 +
++  // The comparison is registered at step 8 and read at the strobe of step 9:
++  // gain_sum is loaded at step 6 and tilt_sum at step 7, and neither changes
++  // again before the strobe; the range does not change while the loop is out
++  // of IDLE, since range writes are held off through a dwell end. The 19-bit
++  // rounding and the comparisons so get a whole cycle of their own.
++  logic result_outside_q;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      result_outside_q <= 1'b0;
++    end else if ((state == UPDATE) && (step == 4'd8)) begin
++      result_outside_q <= gain_result_outside | tilt_result_outside;
++    end
++  end
++
 +  // range event, in step with event_dwell
 +  // without an update the next code is the held code
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      event_range <= 1'b0;
 +    end else begin
-+      event_range <= (strobe_update & (gain_result_outside | tilt_result_outside))
++      event_range <= (strobe_update & result_outside_q)
 +                   | (strobe_held & (gain_code_below | gain_code_above | tilt_code_below | tilt_code_above));
 +    end
 +  end
