@@ -66,18 +66,39 @@ set touched [dict create]
 foreach name $violation_nets {
   dict set touched $name 1
 }
-# with violations left, every new cell's nets are routed again in this session, whose router computes the pin access of
-# the moved cells afresh
+# Violations that lie on a new cell move it, and every new cell's nets are routed again in this session, whose router
+# computes the pin access of the moved cells afresh. Violations elsewhere (r27 and r28: two Metal2 shorts beside an
+# antenna diode, between nets of the release, which three rip-up rounds of the ECO's session left) are first routed
+# again with the nets around them alone, and only if that leaves violations, with every new cell's nets as well: in
+# r27 the second way cost 0.56 ns of setup against the repair's estimate.
+set all_new 0
 if {$violations > 0} {
-  move_new_cells $route_report
+  if {[llength [move_new_cells $route_report]] > 0} {
+    set all_new 1
+  } else {
+    note "no violation lies on a new cell: their nets and the nets around them are routed again first"
+  }
+}
+proc add_new_cells {changed} {
   set new_names [new_cell_names]
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     if {[dict exists $new_names [$inst getName]]} {
       lappend changed $inst
     }
   }
+  return $changed
+}
+if {$all_new} {
+  set changed [add_new_cells $changed]
 }
 route_changed $changed $folder
+if {$violations > 0 && !$all_new} {
+  lassign [drc_nets $folder/drc.rpt] violations_left nets_left
+  if {$violations_left > 0 || [llength [unrouted_nets]] > 0} {
+    note "$violations_left violations left: every new cell's nets are routed again"
+    route_changed [add_new_cells $changed] $folder
+  }
+}
 
 # a round whose route does not close is dropped: its input goes on, with the routing report that came with it
 lassign [drc_nets $folder/drc.rpt] violations_left nets_left
