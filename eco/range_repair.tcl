@@ -49,7 +49,21 @@ if {$timing_open} {
   estimate_parasitics -placement
   read_corner_spefs $folder
   repair_change $release $::env(RANGE_ROUTED_SETUP_MARGIN) $::env(RANGE_ROUTED_HOLD_MARGIN)
-  legalize_change $release
+  # Only the cells that this repair added or resized are legalized, with every other cell locked: legalizing every new
+  # cell of the ECO again moved routed ones beside wires that were kept, which left 41 Metal1 and Via1 shorts between
+  # the change's own nets through three rip-up rounds (r28's first try; 20 in r27's second round).
+  set repaired {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend repaired $inst
+    }
+  }
+  set locked [lock_others $repaired]
+  legalize_padded $repaired $::env(RANGE_PADDING)
+  unlock_cells $locked
+  note "[llength $repaired] cells added or resized by the repair legalized"
   # the cells that the repair added, resized or moved
   foreach inst [$block getInsts] {
     set name [$inst getName]
