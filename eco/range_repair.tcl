@@ -39,6 +39,21 @@ if {!$timing_open && $violations == 0} {
 }
 
 set before [cell_places]
+# the net on each pin, since a pin swap of the setup repair changes a cell's connections in place
+proc cell_pins {} {
+  set pins [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set list {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend list [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set pins [$inst getName] $list
+  }
+  return $pins
+}
+set pins_before [cell_pins]
 set release [release_cells $before]
 set fill [remove_fill]
 
@@ -49,9 +64,8 @@ if {$timing_open} {
   estimate_parasitics -placement
   read_corner_spefs $folder
   repair_change $release $::env(RANGE_ROUTED_SETUP_MARGIN) $::env(RANGE_ROUTED_HOLD_MARGIN)
-  # Only the cells that this repair added or resized are legalized, with every other cell locked: legalizing every new
-  # cell of the ECO again moved routed ones beside wires that were kept, which left 41 Metal1 and Via1 shorts between
-  # the change's own nets through three rip-up rounds (r28's first try; 20 in r27's second round).
+  # Only the cells that this repair added or resized are legalized, with every other cell locked, so that the ECO's
+  # routed cells keep their places and wires (r28's first try legalized every new cell again and moved 347).
   set repaired {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller] || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -64,15 +78,24 @@ if {$timing_open} {
   legalize_padded $repaired $::env(RANGE_PADDING)
   unlock_cells $locked
   note "[llength $repaired] cells added or resized by the repair legalized"
-  # the cells that the repair added, resized or moved
+  # the cells that the repair added, resized or moved, and those whose pins it swapped: r28's first two tries kept the
+  # wires on the 13 cells with swapped inputs, which shorted each such pair of inputs on Metal1 (41 and 54 violations
+  # that no rip-up round cleared, since their pin access stayed as the session's first route had taken it)
+  set pins_after [cell_pins]
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isFiller]} continue
     if {![dict exists $before $name]
         || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
       lappend changed $inst
+    } elseif {[dict get $pins_before $name] ne [dict get $pins_after $name]
+              && [lsort [dict get $pins_before $name]] eq [lsort [dict get $pins_after $name]]} {
+      lappend changed $inst
+      incr swapped
     }
   }
+  note "$swapped cells with their pins swapped"
 }
 note "repair: [llength $changed] cells added, resized or moved"
 
