@@ -480,17 +480,19 @@ $$(RANGE_FLOW)/$(2): $$(RANGE_STAMPS)/$(3)
 	echo "$(3) $$$$((SECONDS - start)) s" | tee -a $$(RANGE_FLOW)/reports/runtimes.txt
 endef
 
-# two rounds: the first takes up what the ECO's route left, the second what the first one's route gave back (r27: its
-# +0.251 ns setup on the estimate came out at -0.305 ns once every new cell's nets had been routed again); a round with
-# nothing open passes its database on unchanged
+# the first round takes up what the ECO's route left; a second round, on the first one's database, is a target of its
+# own (see range-eco); a round with nothing open passes its database on unchanged, and a round whose route does not
+# close passes its input on
 $(eval $(call range_repair,6_range_eco.odb,6_range_repair.odb,range_repair,range_eco/drc.rpt))
 $(eval $(call range_repair,6_range_repair.odb,6_range_repair2.odb,range_repair2,range_repair/drc.rpt))
 
-range-eco: $(RANGE_FLOW)/6_range_repair2.odb
+# release 2.1 takes the first round's database: in r28 the second round read +0.175 ns of setup on its estimate and
+# came out at -1.229 ns once routed, against -0.505 ns after the first; the second round stays as a target of its own
+range-eco: $(RANGE_FLOW)/6_range_repair.odb
 
 # final database, stream and views of release 2.1, by the same rules as release 2.0's
-range-views: $(RANGE_FLOW)/6_range_repair2.odb $(RANGE_FLOW)/results/1_synth.v
-	@$(MAKE) --no-print-directory FLOW_BUILD=$(RANGE_FLOW) FINAL_SOURCE=6_range_repair2.odb gds views
+range-views: $(RANGE_FLOW)/6_range_repair.odb $(RANGE_FLOW)/results/1_synth.v
+	@$(MAKE) --no-print-directory FLOW_BUILD=$(RANGE_FLOW) FINAL_SOURCE=6_range_repair.odb gds views
 
 # picture of release 2.1's final layout, the range change in green
 runs/range_layout.png: $(RANGE_FLOW)/final.odb flow/layout_image.py
