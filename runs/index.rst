@@ -261,3 +261,12 @@ parasitics, later ones on extracted parasitics.
      - 
      - 0
      - 
+   * - :doc:`r28_range_eco`
+     - 514de9e to c49b7d0
+     - release 2.1: RANGE comparison registered a step before the strobe; repair round that routes again the nets of cells whose pins it swapped, routed clean in its first pass with 0 release cells changed; views and sign-off run; setup misses on release 2.0's integrator update
+     - -0.505
+     - -5.875
+     - +0.013
+     - 
+     - 0
+     - 

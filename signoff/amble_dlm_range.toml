@@ -236,10 +236,10 @@ sources.VSS = [
   ["TopMetal1", 2000.88, 600.0], ["TopMetal1", 2000.88, 800.0], ["TopMetal1", 2000.88, 1000.0], ["TopMetal1", 2000.88, 1200.0],
 ]
 
-# the change's own bounds, derived in the run records of r26 and r27
+# the change's own bounds, derived in the run records of r26 to r28
 # cells: the 1,708 cells of the two range modules (r27's RTL, which limits each code from its register a step after the
-# rounding), 3 clock gate copies (36 range flops under the fanout limit of 8), and up to 171 more (10% of the modules'
-# cells) for the repairs' buffers and antenna diodes on the change's paths
+# rounding; 1,695 with r28's), 3 clock gate copies (36 range flops under the fanout limit of 8), and up to 171 more
+# (10% of the modules' cells) for the repairs' buffers and antenna diodes on the change's paths; r28 added 1,912
 [[goal]]
 figure = "cells_added"
 max = 1900

@@ -21,10 +21,10 @@ routed database of r23 (func and shift; slow, typical and fast corners),
 and every own script passes on it. Release 2.0 is that database; see
 [Release 2.0](#release) for how the run was made and what it was not.
 Release 2.1, which adds the programmable equalizer code range as an ECO on
-release 2.0's routed database, is not signed off yet: its ECO now routes
-clean with no release cell changed, but setup, the clock slew behind its
-new clock gates and one port skew still miss (r27); see
-[Release 2.1](#range).
+release 2.0's routed database, is not signed off yet: its ECO routes clean
+with no release cell changed and its clocks now pass, but setup on release
+2.0's integrator update, one memory pin's slew, the added-cell goal and the
+own clock insertion limit still miss (r28); see [Release 2.1](#range).
 
 ## Targets
 
@@ -87,23 +87,28 @@ Closed:
   and the sample-input hold miss of r14 (r19 onwards).
 
 <a id="open"></a>Open and weak points (`signoff/pending` is empty):
-- Release 2.1 is not signed off (see [Release 2.1](#range) and
-  `runs/r27_range_eco.rst`). On r27's database `signoff run
-  signoff/amble_dlm_range.toml` fails setup (-0.305 ns, `tilt_sum` through
-  the range logic's own rounding to `event_range`, 7 endpoints), the clock
-  pin slew behind the new clock gates (536.7 ps against 150, 36 pins: each
-  new gate drives its eight flops without a buffer) and the scan-mode port
-  skew of one new flop (`u_csr.u_range.event_range_q`, 1.323 ns against
-  1.2, hung on a high clock net that drives clock gates); 864ea59 adds a clock
-  buffer behind each new gate and hangs new flops on register leaves only,
-  which has run through the ECO's placement and clock steps but not been
-  routed or signed off. A second repair round on the routed database
-  (fa9bedf, run on a copy) stalled at 20 shorts. On try 12's database the
-  own scripts give: scan flush passes (8 chains of 896), the four-state
-  reset simulation passes, utilization 54.29% at the start and 61.38%
-  final, clock insertion 2.672 ns, 98.7% of flops behind clock gates,
-  and the TopMetal2 rule and the idle and half-rate power had not
-  finished when this landed.
+- Release 2.1 is not signed off (see [Release 2.1](#range),
+  `runs/r28_range_eco.rst` and `runs/r27_range_eco.rst`). Setup misses on
+  release 2.0's integrator update: the patch's select in front of the
+  integrator registers' D pins adds 0.63 ns to a path that release 2.0 closed
+  with +0.150 ns, and the repair may size only the change's cells. Three
+  attempts have missed it: r27 try 12 (-0.305 ns, every new cell's nets
+  routed again), r28's first repair round (-0.505 ns, only the repair's
+  cells and the nets around them routed again) and r28's second round
+  (-1.229 ns, whose buffers on release nets read +0.175 ns on the
+  estimate). Not yet tried: joining the integrator limit through the scan
+  flop's own multiplexer (SCE and SCD) instead of a gate in front of D, and
+  measuring where the 0.7 to 1.4 ns between the repair's estimate and its
+  routed figure goes. On r28's database `signoff run
+  signoff/amble_dlm_range.toml` passes 27 checks (`frozen`, `equiv`, `drc`,
+  `lvs`, `clocks` among them) and fails `slack` (-0.505 ns, 25 endpoints),
+  `electrical` (slew 0.639 ns against 0.5952 at `u_coef.u_macro/A_MEN`,
+  a memory net that each ECO route takes up again) and `goals` (1,912
+  cells added against the bound of 1,900). Of the own scripts, clock
+  insertion fails (2.938 ns against 2.7: the new gate and its copies hang
+  at different tree depths and each drives its flops through a buffer);
+  scan flush, the reset x-simulation, utilization, gating share, power and
+  the TopMetal2 rule pass.
 - The ECO's global route is a plain `global_route` of the nets without
   guides, since its incremental mode did not finish on the change (r26).
   Each antenna repair strips some untouched nets of their wires (150 in
@@ -195,8 +200,9 @@ so the change adds cells and removes none. The ECO (`make range-eco`):
    repairs the change's timing on the placement estimate;
 4. routes again only the nets that the change touches, the nets of the cells
    beside a new cell, and the nets on the memories and ports, then repairs
-   what the change left open on extracted wires in two rounds
-   (`eco/range_repair.tcl`).
+   what the change left open on extracted wires, routing again the nets of
+   every cell that the repair added, resized or whose pins it swapped
+   (`eco/range_repair.tcl`; a second round is a target of its own).
 
 `signoff/amble_dlm_range.toml` signs it off with the same locked limits, the
 patched copy's RTL and bench, and a `[frozen]` table whose start is release
@@ -211,38 +217,38 @@ nets whose kept wires lie over a changed cell's pin, and takes up the
 violations, antenna repairs and any net left without wires in rip-up
 rounds. The repair stage then reads the extracted wires, written in a
 session of its own, and repairs and routes again what still misses
-(`runs/r27_range_eco.rst`). The range logic limits each code from its
-register one step after the rounding, so that the limit stays off release
-2.0's rounding path.
+(`runs/r27_range_eco.rst`), routing again the nets of every cell that it
+added, resized or whose inputs it swapped (`runs/r28_range_eco.rst`). The
+range logic limits each code from its register one step after the
+rounding, so that the limit stays off release 2.0's rounding path, and
+registers the `RANGE` comparison of an update a step before the strobe.
 
-![final layout of release 2.1, r27 try 12](runs/range_layout.png)
+![final layout of release 2.1, r28](runs/range_layout.png)
 
-The picture is the final layout of r27's try 12 (`make
-runs/range_layout.png`), with the cells of the range change in bright green
-beside the loop in the upper right.
+The picture is the final layout of r28 (`make runs/range_layout.png`), with
+the cells of the range change in bright green beside the loop in the upper
+right.
 
-State: the ECO runs from release 2.0's final database to a routed, DRC- and
-antenna-clean database with views (r27, try 12, `make signoff-range` at
-3ed0c68 in a development build whose release 2.0 stages are r23's
-database): 1,708 lifted cells, 1,877 cells added in all, 7,536 nets
-routed again by the tool's count (against 74,968 for a full reroute), no
-release cell moved, removed or resized, eight chains of 896 flops, ECO stage
-3,152 s and repair 3,718 s. `signoff run signoff/amble_dlm_range.toml`
-passes 28 checks, among them `frozen`, `equiv`, `rtl`, `drc`, `lvs`,
-`antenna`, `routing`, `ir`, `power`, `gatesim` and the goals, and fails
-two, `slack` and `clocks` (SIGNOFF FAIL, see [Open](#open)); release 2.1
-is **not signed off**. A second repair round (fa9bedf) routes only its own
-changes; run on a copy of try 12's database, it
-reached +0.251 ns setup and +0.047 ns hold on its estimate with 37 buffers,
-but its route stood at 20 Metal2 shorts after three rip-up rounds. 864ea59 adds a clock buffer behind each new
-clock gate and hangs new flops on register leaves only; it has run through
-the ECO stage's placement and clock steps, not further.
+State (r28, `make -o build/flow/final.odb signoff-range` at c49b7d0 in a
+development build whose release 2.0 stages are r23's database, 8 threads):
+the ECO runs from release 2.0's final database to a routed database with
+views; the ECO stage took 3,022 s and its repair round 2,287 s, and the
+repair round's route closed in its first pass with no release cell moved,
+removed or resized. Release 2.1 is **not signed off**: `signoff run
+signoff/amble_dlm_range.toml` gives SIGNOFF FAIL with 27 checks passed and
+`slack`, `electrical` and `goals` failed, and the own clock insertion
+script fails (see [Open](#open)). Its figures: 1,695 lifted cells and
+1,912 cells added in all, 7,760 nets routed again by the tool's count
+(against 74,968 for a full reroute), eight chains of 896 or 897 flops
+(scan flush passes), setup -0.505 ns, hold +0.0128 ns, insertion 2.938 ns,
+utilization 54.29% at the start and 61.39% final, idle 9.7% and half
+rate 59.5% of full-load standard-cell power.
 
 Its function checks pass on the patched copy (`signoff run
 signoff/amble_dlm_range.toml --only lock,design,bench,coverage,mutants`,
-also in CI): all twelve bench runs, 97.97% of lines and 96.82% of
-branches, and 27 of 30 and 16 of 20 mutants caught, the survivors all in
-release 2.0's modules (r27).
+also in CI): all twelve bench runs, 97.98% of lines and 96.83% of
+branches, and 27 of 30 and 17 of 20 mutants caught, the survivors all in
+release 2.0's modules (r28, 514de9e).
 
 The release 2.0 bench case `resets` reads 0x017 as an unlisted address and
 `IRQ_EN[7]` as a reserved bit, both of which release 2.1 defines, so the
@@ -279,8 +285,8 @@ lock,design,bench,coverage,mutants`, the same on release 2.1's patched copy
 (`signoff/amble_dlm_range.toml`, after `make range-tree`), the four-state
 reset simulation, and the flow through placement with its floorplan and
 scan checks followed by `signoff run --early` on the placed design. A fresh
-clone of 3ed0c68 with an empty HOME passed it in 1,143 s (7 passed), with
-an ECO run of 8 threads beside it for the whole time; run one after the
+clone of c49b7d0 with an empty HOME passed it in 996 s (7 passed), with
+the sign-off run of release 2.1 beside it; run one after the
 other, the same checks took 1,276 s at 33d9e44.
 
 Other targets, one for each stage: `make synth`, `make floorplan`, `make
