@@ -138,10 +138,22 @@ pin (a kit multiplexer, and the inverters of a flop that resets to one)
 adds 0.63 ns to it. The repair may size only the change's cells, so it
 buys the time back with buffers and with sizing of the change's cells,
 which its estimate counted as +0.255 ns and the routed wires did not give:
-the routed nets of the select read 0.026 to 0.031 pF. Where the 0.76 ns
-between the estimate and the routed figure went (the legalization of the
-repair's cells after the estimate, or the routes of the 4,326 nets around
-them among kept wires) was not measured in r28.
+the routed nets of the select read 0.026 to 0.031 pF.
+
+Where the 0.76 ns between the repair's estimate and the routed figure went,
+read in a session of its own on each database (slow corner, func; the
+repair's +0.255 ns was taken before its legalization, with every net it
+had not edited on its extraction)::
+
+  database                          every net on the placement estimate   extracted
+  release 2.0 (r23's final.odb)     +0.226 ns                             +0.150 ns
+  release 2.1 (r28, first round)    -0.111 ns                             -0.505 ns
+
+So about 0.37 ns went between the repair's estimate and the legalized
+placement, and 0.39 ns between the placement estimate and the routed
+wires, where release 2.0's own routes cost 0.08 ns: the change's routes,
+among the kept wires of a crowded corner of the die, run far longer than
+their estimate.
 
 The second round
 ----------------
@@ -234,10 +246,10 @@ behind each new gate took the 36 pins under the 150 ps slew limit, and
   beyond the 1,695 lifted cells the ECO added 217 (gate copies and their
   buffers, the two repairs' buffers and the diodes).
 
-The own scripts, run on the same database and views with the commands of
-``make signoff-range`` but started beside the sign-off run rather than
-after it, so as to finish before this record (outputs in the development
-build's scratch folder; the ``make`` run repeats them after the sign-off)::
+The own scripts on the same database and views: first started by hand with
+the commands of ``make signoff-range`` beside the sign-off run, then run by
+``make`` after it (``build/range/flow/checks``), with the same lines, and
+``make`` ended with ``signoff: failed: signoff clock_insertion``::
 
   SCAN PASS
   XSIM PASS eq_gain 512 eq_tilt 128 eq_strobe 0 reg_ack 0 irq 0 at 15565.7 ns

@@ -96,10 +96,12 @@ Closed:
   routed again), r28's first repair round (-0.505 ns, only the repair's
   cells and the nets around them routed again) and r28's second round
   (-1.229 ns, whose buffers on release nets read +0.175 ns on the
-  estimate). Not yet tried: joining the integrator limit through the scan
-  flop's own multiplexer (SCE and SCD) instead of a gate in front of D, and
-  measuring where the 0.7 to 1.4 ns between the repair's estimate and its
-  routed figure goes. On r28's database `signoff run
+  estimate). Of the first round's 0.76 ns between its estimate and the
+  routed figure, about 0.37 ns went in the legalization of its cells and
+  0.39 ns in the change's routes among kept wires (release 2.0's own routes
+  cost 0.08 ns against the same estimate). Not yet tried: joining the
+  integrator limit through the scan flop's own multiplexer (SCE and SCD)
+  instead of a gate in front of D. On r28's database `signoff run
   signoff/amble_dlm_range.toml` passes 27 checks (`frozen`, `equiv`, `drc`,
   `lvs`, `clocks` among them) and fails `slack` (-0.505 ns, 25 endpoints),
   `electrical` (slew 0.639 ns against 0.5952 at `u_coef.u_macro/A_MEN`,
