@@ -246,7 +246,7 @@ behind each new gate took the 36 pins under the 150 ps slew limit, and
   beyond the 1,695 lifted cells the ECO added 217 (gate copies and their
   buffers, the two repairs' buffers and the diodes).
 
-The own scripts on the same database and views: first started by hand with
+The own scripts on the same database and views: first started outside make with
 the commands of ``make signoff-range`` beside the sign-off run, then run by
 ``make`` after it (``build/range/flow/checks``), with the same lines, and
 ``make`` ended with ``signoff: failed: signoff clock_insertion``::
