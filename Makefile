@@ -387,6 +387,10 @@ export RANGE_ROUTE_ROUNDS ?= 3
 export RANGE_PADDING ?= 1
 # the buffer behind each new clock gate
 export RANGE_GATE_BUFFER ?= sg13g2_buf_8
+# the buffer beside a release cell whose net misses its slew limit once routed again (see buffer_release_slews)
+export RANGE_SLEW_BUFFER ?= sg13g2_buf_4
+# a new input joins a copy of its signal at most this many release buffers from the signal's own net
+export RANGE_INPUT_COPY_DEPTH ?= 1
 # target density of the global placement of the new cells among the locked release cells
 export RANGE_PLACE_DENSITY ?= 0.75
 export RANGE_CONGESTION_ITERATIONS ?= 10
@@ -447,7 +451,10 @@ $(RANGE_FLOW)/6_range_eco.odb: $(RANGE_STAMPS)/eco
 
 # repair of the change's paths: on the placement estimate before the ECO's route, in up to RANGE_REPAIR_ROUNDS rounds of
 # repair and legalization with RANGE_REPAIR_PASSES setup passes each, and again on the extracted wires after it
-export RANGE_SETUP_MARGIN ?= 0.1
+# the setup margin before the route: in r29 the change's worst path read -0.080 ns on the placement estimate and -0.585 ns
+# once routed; release 2.0's own endpoints read +0.20 ns or more on that estimate (r29's placed database), so a margin
+# under that takes in the change's paths only
+export RANGE_SETUP_MARGIN ?= 0.18
 export RANGE_HOLD_MARGIN ?= 0.01
 # the repair on extracted wires, whose edited nets are routed again after it: in r27's try 11 its +0.117 ns setup and
 # +0.012 ns hold on that estimate came out at -0.053 ns and -0.013 ns once routed
@@ -459,12 +466,12 @@ export RANGE_REPAIR_PASSES ?= 2
 export RANGE_SETUP_DONT_USE ?= sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 RANGE_REPAIR_VARS := $(RANGE_ROUTE_VARS) SDC_FILE SHIFT_SDC_FILE RCX_RULES RANGE_SETUP_MARGIN RANGE_HOLD_MARGIN ECO_DESIGN_DONT_USE \
   RANGE_REPAIR_ROUNDS RANGE_REPAIR_PASSES RANGE_PLACE_DENSITY RANGE_SETUP_DONT_USE RANGE_ROUTED_SETUP_MARGIN \
-  RANGE_ROUTED_HOLD_MARGIN RANGE_GATE_BUFFER
+  RANGE_ROUTED_HOLD_MARGIN RANGE_GATE_BUFFER RANGE_SLEW_BUFFER RANGE_INPUT_COPY_DEPTH
 
 # a repair round: input database, output database, the folder of the round and the routing report of the stage before
 define range_repair
 $$(RANGE_STAMPS)/$(3): $$(RANGE_FLOW)/$(1) FORCE
-	$$(call stamp,$$< flow/open.tcl flow/wire_rc.tcl flow/parasitics.tcl eco/range_route.tcl eco/range_repair.tcl $$(CONSTRAINTS),$$(RANGE_REPAIR_VARS))
+	$$(call stamp,$$< flow/open.tcl flow/wire_rc.tcl flow/parasitics.tcl eco/range_route.tcl eco/range_repair.tcl $$(CONSTRAINTS),$$(RANGE_REPAIR_VARS) RANGE_REPAIR_MOVES_$(3))
 
 $$(RANGE_FLOW)/$(2): $$(RANGE_STAMPS)/$(3)
 	@echo "stage $(3)"
@@ -474,25 +481,28 @@ $$(RANGE_FLOW)/$(2): $$(RANGE_STAMPS)/$(3)
 	  tail -n 30 $$(RANGE_FLOW)/logs/$(3)_extract.log; echo "stage $(3) failed, see $$(RANGE_FLOW)/logs/$(3)_extract.log"; exit 1; \
 	fi; \
 	if ! FLOW_BUILD=$$(RANGE_FLOW) RANGE_INPUT=$(1) RANGE_FOLDER=$(3) RANGE_DRC=$(4) RANGE_EXTRACT_ONLY=0 RANGE_OUTPUT=$(2) \
-	  $$(OPENROAD) eco/range_repair.tcl > $$(RANGE_FLOW)/logs/$(3).log 2>&1; then \
+	  RANGE_REPAIR_MOVES=$$(RANGE_REPAIR_MOVES_$(3)) $$(OPENROAD) eco/range_repair.tcl > $$(RANGE_FLOW)/logs/$(3).log 2>&1; then \
 	  tail -n 30 $$(RANGE_FLOW)/logs/$(3).log; echo "stage $(3) failed, see $$(RANGE_FLOW)/logs/$(3).log"; exit 1; \
 	fi; \
 	echo "$(3) $$$$((SECONDS - start)) s" | tee -a $$(RANGE_FLOW)/reports/runtimes.txt
 endef
 
-# the first round takes up what the ECO's route left; a second round, on the first one's database, is a target of its
-# own (see range-eco); a round with nothing open passes its database on unchanged, and a round whose route does not
-# close passes its input on
+# the first round takes up what the ECO's route left, with sizing and buffering; the second, on the first one's
+# database, only sizes the change's cells (RANGE_REPAIR_MOVES, see repair_change). A round with nothing open passes its
+# database on unchanged, and a round whose route does not close passes its input on.
+RANGE_REPAIR_MOVES_range_repair := buffer
+RANGE_REPAIR_MOVES_range_repair2 := size
 $(eval $(call range_repair,6_range_eco.odb,6_range_repair.odb,range_repair,range_eco/drc.rpt))
 $(eval $(call range_repair,6_range_repair.odb,6_range_repair2.odb,range_repair2,range_repair/drc.rpt))
 
-# release 2.1 takes the first round's database: in r28 the second round read +0.175 ns of setup on its estimate and
-# came out at -1.229 ns once routed, against -0.505 ns after the first; the second round stays as a target of its own
-range-eco: $(RANGE_FLOW)/6_range_repair.odb
+# release 2.1 takes the second round's database. In r28 a second round that buffered as well read +0.175 ns of setup on
+# its estimate and came out at -1.229 ns once routed; in r29 the first round left -0.063 ns on two endpoints of the
+# change's own logic, which the sizing round takes up
+range-eco: $(RANGE_FLOW)/6_range_repair2.odb
 
 # final database, stream and views of release 2.1, by the same rules as release 2.0's
-range-views: $(RANGE_FLOW)/6_range_repair.odb $(RANGE_FLOW)/results/1_synth.v
-	@$(MAKE) --no-print-directory FLOW_BUILD=$(RANGE_FLOW) FINAL_SOURCE=6_range_repair.odb gds views
+range-views: $(RANGE_FLOW)/6_range_repair2.odb $(RANGE_FLOW)/results/1_synth.v
+	@$(MAKE) --no-print-directory FLOW_BUILD=$(RANGE_FLOW) FINAL_SOURCE=6_range_repair2.odb gds views
 
 # picture of release 2.1's final layout, the range change in green
 runs/range_layout.png: $(RANGE_FLOW)/final.odb flow/layout_image.py

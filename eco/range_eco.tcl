@@ -66,6 +66,8 @@ proc binding_net {binding} {
     net { return [new_net [lindex $binding 1]] }
     pin { return [pin_net [anchor [lindex $binding 1]] [lindex $binding 2]] }
     next { return [pin_net [anchor [lindex $binding 1]] D] }
+    scan_in { return [pin_net [anchor [lindex $binding 1]] SCD] }
+    scan_enable { return [pin_net [anchor [lindex $binding 1]] SCE] }
     port {
       set bterm [$::block findBTerm [lindex $binding 1]]
       if {$bterm eq "NULL"} {
@@ -124,17 +126,31 @@ foreach connection $connections {
   [$inst findITerm $pin] connect $net
 }
 
-# register inputs that the change takes over
+# register inputs that the change takes over: D pins, and the scan data and enable of the registers that the change joins
+# through their scan multiplexer
 set rewired {}
 foreach entry $range_rewires {
-  lassign $entry register net_name
-  set iterm [[anchor $register] findITerm D]
+  lassign $entry register pin net_name
+  set iterm [[anchor $register] findITerm $pin]
   set old [$iterm getNet]
   $iterm disconnect
   $iterm connect [new_net $net_name]
   lappend rewired $old
 }
-note "[llength $added] cells added ([llength $flops] flops, [llength $gates] clock gates), [llength $rewired] register inputs rewired"
+# a joined register's chain link ends on its scan multiplexer's A1 pin
+set scan_joins [dict create]
+set join_selects [dict create]
+foreach entry $range_scan_joins {
+  lassign $entry register select
+  set select_inst [$block findInst [escaped $select]]
+  if {$select_inst eq "NULL"} {
+    error "range eco: no scan join cell $select"
+  }
+  dict set scan_joins [anchor $register] $select_inst
+  dict set join_selects $select_inst [anchor $register]
+}
+note "[llength $added] cells added ([llength $flops] flops, [llength $gates] clock gates), [llength $rewired] register inputs rewired,\
+  [dict size $scan_joins] registers joined through their scan multiplexer"
 
 # placement
 # each new cell starts at the mean of the cells it connects to, new ones by their own estimate, and is then legalized
@@ -367,10 +383,14 @@ foreach inst [concat $flops $gates $copies] {
   set best_distance 0
   # a register joins a net that clocks registers only, at the depth of the other registers: hung on a net that clocks
   # gates, a new flop came 1.32 ns early in scan shift (r27)
+  # A new gate joins a net that clocks no register, where the release's gates and the tree's delay cells hang: hung on a
+  # register leaf, a gate copy took its flops to 2.938 ns against the 2.7 ns insertion limit (r28), since a register
+  # leaf's latency and the gate's own and its buffer's delays add up.
   set gate [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
   foreach leaf [tree_leaves [tree_roots $source]] {
     lassign $leaf net loads kinds
     if {!$gate && $kinds ne "register"} continue
+    if {$gate && "register" in $kinds} continue
     if {[dict exists $leaf_room $net]} {
       set loads [dict get $leaf_room $net]
     }
@@ -401,6 +421,13 @@ note [format "%d clock pins joined %d leaves, the farthest %.1f um from its leaf
 # each new flop goes into the chain whose member is nearest to it, after that member and at the end of its link, so any hold
 # delay on the link stays in front of the new flop; never after a chain's last member, whose clock and stage the scan step chose
 set scan_enable [[$block findBTerm scan_en] getNet]
+# the pin where a flop's chain link ends: its scan input, or its scan join's A1
+proc scan_pin {inst} {
+  if {[dict exists $::scan_joins $inst]} {
+    return [[dict get $::scan_joins $inst] findITerm A1]
+  }
+  return [$inst findITerm SCD]
+}
 proc next_in_chain {net} {
   # the flop whose scan input the net reaches, through the buffers and hold delays on the link
   set todo [list $net]
@@ -413,6 +440,9 @@ proc next_in_chain {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         return $inst
+      }
+      if {[[$iterm getMTerm] getName] eq "A1" && [dict exists $::join_selects $inst]} {
+        return [dict get $::join_selects $inst]
       }
       if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         lappend todo [[$inst findITerm X] getNet]
@@ -459,11 +489,11 @@ foreach flop $flops {
   lassign $best chain index
   set members [lindex $chains $chain]
   set following [lindex $members $index+1]
-  set link [[$following findITerm SCD] getNet]
+  set link [[scan_pin $following] getNet]
   lappend scan_nets $link
-  [$following findITerm SCD] disconnect
+  [scan_pin $following] disconnect
   [$flop findITerm SCD] connect $link
-  [$following findITerm SCD] connect [pin_net $flop Q]
+  [scan_pin $following] connect [pin_net $flop Q]
   lset chains $chain [linsert $members $index+1 $flop]
   if {$best_distance > $longest_link} {
     set longest_link $best_distance
@@ -544,10 +574,10 @@ for {set chain 0} {$chain < $count - 1} {incr chain} {
     # the last flops of this chain go to the start of the next
     set first_moved [lindex $members end-[expr {$moving - 1}]]
     set last_moved [lindex $members end]
-    set link [[$first_moved findITerm SCD] getNet]
-    set start [[[lindex $later 0] findITerm SCD] getNet]
-    reconnect [$first_moved findITerm SCD] $start
-    reconnect [[lindex $later 0] findITerm SCD] [pin_net $last_moved Q]
+    set link [[scan_pin $first_moved] getNet]
+    set start [[scan_pin [lindex $later 0]] getNet]
+    reconnect [scan_pin $first_moved] $start
+    reconnect [scan_pin [lindex $later 0]] [pin_net $last_moved Q]
     reconnect [output_input $chain] $link
     lset chains $chain [lrange $members 0 end-$moving]
     lset chains $chain+1 [concat [lrange $members end-[expr {$moving - 1}] end] $later]
@@ -557,10 +587,10 @@ for {set chain 0} {$chain < $count - 1} {incr chain} {
     set last [lindex $members end]
     set first_moved [lindex $later 0]
     set staying [lindex $later $moving]
-    set start [[$first_moved findITerm SCD] getNet]
-    set link [[$staying findITerm SCD] getNet]
-    reconnect [$first_moved findITerm SCD] [pin_net $last Q]
-    reconnect [$staying findITerm SCD] $start
+    set start [[scan_pin $first_moved] getNet]
+    set link [[scan_pin $staying] getNet]
+    reconnect [scan_pin $first_moved] [pin_net $last Q]
+    reconnect [scan_pin $staying] $start
     reconnect [output_input $chain] $link
     lset chains $chain [concat $members [lrange $later 0 $moving-1]]
     lset chains $chain+1 [lrange $later $moving end]
@@ -580,13 +610,16 @@ foreach members $chains {
 
 # inputs
 # a new input joins the copy of its signal, through the buffers that the release has on it, whose driver is nearest and
-# has room under the fanout limit
+# has room under the fanout limit, among the copies within RANGE_INPUT_COPY_DEPTH buffers of the signal's own net: on
+# the deepest copies of a wide signal the change's paths begin late, since the release sized that tree for its own
+# loads (r29: enable_rise_seen reached a new buf_16 through six release buffers, 1.85 ns, on the worst path left)
 proc copies_of {net} {
   set copies [list $net]
-  set todo [list $net]
+  set todo [list [list $net 0]]
   while {[llength $todo]} {
-    set current [lindex $todo 0]
+    lassign [lindex $todo 0] current depth
     set todo [lrange $todo 1 end]
+    if {$depth >= $::env(RANGE_INPUT_COPY_DEPTH)} continue
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
@@ -594,7 +627,7 @@ proc copies_of {net} {
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL"} {
         lappend copies $output
-        lappend todo $output
+        lappend todo [list $output [expr {$depth + 1}]]
       }
     }
   }
@@ -632,6 +665,8 @@ foreach inst $added {
   lassign [$inst getLocation] x y
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD}} continue
+    # a scan join's chain link stays as the chain has it
+    if {[[$iterm getMTerm] getName] eq "A1" && [dict exists $join_selects $inst]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set copies_here [copies_of $net]

@@ -4,6 +4,11 @@
 The change joins the released netlist only where names survive flattening: register and clock-gate pins
 and ports. Every input of a range module must reach one of those, and every output either feeds the
 other range module or is the only driver of a register's D input.
+
+A kit multiplexer that the RTL instantiates as u_select, between a register's old next state (A0) and a value of the
+change (A1) under an early select (S), is joined through the register's own scan multiplexer instead of in front of its D
+pin: scan enable takes scan_en OR the select, scan data a multiplexer of the chain and the change's value under scan_en.
+With scan_en low the register so loads the same next state, and nothing is added to the release's path into D.
 """
 import argparse
 import json
@@ -12,6 +17,11 @@ import sys
 
 RANGE_MODULES = ("loop_range$", "csr_range$")
 SEQUENTIAL_OUTPUTS = {"Q", "Q_N", "GCLK"}
+# the RTL's selects that join through a register's scan multiplexer, and the cells of that join
+JOIN_MASTER = "sg13g2_mux2_1"
+JOIN_SUFFIX = ".u_select"
+JOIN_ENABLE = "sg13g2_or2_1"
+JOIN_INVERTER = "sg13g2_inv_1"
 
 # synthesis maps flops without scan; the released netlist has every flop's scan twin
 SCAN_TWINS = {
@@ -98,6 +108,7 @@ def main():
         return None
 
     rewires = []
+    rewired_bit = {}
     next_of = {}
     lifted = []
     for bit, (inst_name, port_name, index) in sorted(range_outputs.items(), key=lambda item: item[1]):
@@ -115,7 +126,8 @@ def main():
                     name, cell_type, pin = inner[0]
             if cell_type in SCAN_TWINS and pin == "D":
                 register = register_name(name)
-                rewires.append((register, f"range_inverted_{bit}" if inverted else f"range_{bit}"))
+                rewires.append((register, "D", f"range_inverted_{bit}" if inverted else f"range_{bit}"))
+                rewired_bit[bit] = (register, inverted)
                 if port_name.endswith("_d"):
                     next_of[(inst_name, port_name[:-2] + "_next", index)] = (register, inverted)
             else:
@@ -163,6 +175,7 @@ def main():
         return None
 
     cells = []
+    joins = []
     for inst_name, inst in sorted(instances.items()):
         module = modules[inst["type"]]
         prefix = inst_name + "."
@@ -210,6 +223,27 @@ def main():
 
         serial = 0
         for cell_name, cell in sorted(module["cells"].items()):
+            if cell["type"] == JOIN_MASTER and cell_name.endswith(JOIN_SUFFIX):
+                # the select drives one output bit of the module, whose register is rewired above
+                inner_x = cell["connections"]["X"][0]
+                bit = None
+                for port_name, port in module["ports"].items():
+                    if port["direction"] == "output" and inner_x in port["bits"]:
+                        bit = inst["connections"][port_name][port["bits"].index(inner_x)]
+                if bit not in rewired_bit:
+                    errors.append(f"{prefix}{cell_name} drives no register D input")
+                    continue
+                register, inverted = rewired_bit[bit]
+                value = cell["connections"]["A1"][0]
+                select = cell["connections"]["S"][0]
+                def inner_binding(inner):
+                    if isinstance(inner, str):
+                        return ("const", inner)
+                    if inner in bindings:
+                        return bindings[inner]
+                    return ("net", prefix + names.get(inner, f"range_net_{inner}"))
+                joins.append((prefix + cell_name, register, inverted, inner_binding(value), inner_binding(select), bit))
+                continue
             if cell["type"] in SCAN_TWINS:
                 master = SCAN_TWINS[cell["type"]]
                 name = prefix + cell_name
@@ -235,6 +269,42 @@ def main():
                 else:
                     pins.append((pin, ("net", prefix + names.get(bit, f"range_net_{bit}"))))
             cells.append((name, master, cell["type"] in SCAN_TWINS, pins))
+
+    # each joined register keeps its D net; its scan data comes from a multiplexer of the chain (A1, at scan_en) and the
+    # change's value (A0), inverted for a register that holds the inverted value, and its scan enable from scan_en OR the
+    # select, one gate for each select
+    joined = {register for _, register, _, _, _, _ in joins}
+    rewires = [rewire for rewire in rewires if rewire[0] not in joined]
+    scan_joins = []
+    enables = {}
+    for name, register, inverted, value, select, bit in joins:
+        base = name[: -len(JOIN_SUFFIX)]
+        data = value
+        if inverted:
+            data = ("net", f"{base}.scan_value_n")
+            cells.append((f"{base}.u_scan_invert", JOIN_INVERTER, False, [("A", value), ("Y", data)]))
+        output = f"{base}.scan_data"
+        cells.append((f"{base}.u_scan_select", JOIN_MASTER, False,
+                      [("A0", data), ("A1", ("scan_in", register)), ("S", ("scan_enable", register)), ("X", ("net", output))]))
+        rewires.append((register, "SCD", output))
+        key = repr(select)
+        if key not in enables:
+            gate = f"{base.rsplit('.', 1)[0]}.u_scan_enable_{len(enables)}"
+            enables[key] = f"{gate}.enable"
+            cells.append((gate, JOIN_ENABLE, False,
+                          [("A", ("scan_enable", register)), ("B", select), ("X", ("net", enables[key]))]))
+        rewires.append((register, "SCE", enables[key]))
+        scan_joins.append((register, f"{base}.u_scan_select"))
+
+    # an inverter lifted for a rewired D input that the join no longer uses is left out
+    used = set()
+    for _, _, _, pins in cells:
+        for _, binding in pins:
+            if binding[0] == "net":
+                used.add(binding[1])
+    used.update(net for _, _, net in rewires)
+    lifted = [(name, master, pins) for name, master, pins in lifted
+              if any(binding[0] != "net" or binding[1] in used for pin, binding in pins if pin == "Y")]
 
     seen = set()
     for name, master, pins in lifted:
@@ -266,8 +336,12 @@ def main():
             out.write(f"  {{{tcl_word(name)} {master} {int(flop)} {{{pin_words}}}}}\n")
         out.write("}\n")
         out.write("set range_rewires {\n")
-        for register, bit in rewires:
-            out.write(f"  {{{tcl_word(register)} {tcl_word(port_nets.get(bit, bit))}}}\n")
+        for register, pin, bit in rewires:
+            out.write(f"  {{{tcl_word(register)} {pin} {tcl_word(port_nets.get(bit, bit))}}}\n")
+        out.write("}\n")
+        out.write("set range_scan_joins {\n")
+        for register, select in scan_joins:
+            out.write(f"  {{{tcl_word(register)} {tcl_word(select)}}}\n")
         out.write("}\n")
 
     flops = sum(1 for cell in cells if cell[2])
@@ -276,6 +350,7 @@ def main():
         f"flops {flops}",
         f"clock gates {sum(1 for cell in cells if cell[1].startswith('sg13g2_slgcp'))}",
         f"register inputs rewired {len(rewires)}",
+        f"registers joined through their scan multiplexer {len(scan_joins)}",
     ]
     if args.report:
         with open(args.report, "w") as report:

@@ -497,15 +497,22 @@ proc repair_change {cells setup_margin hold_margin} {
   set_dont_use $::env(ECO_DESIGN_DONT_USE)
   repair_design
   incr reverted [keep_release $cells]
+  buffer_release_slews $cells
   unset_dont_use $::env(ECO_DESIGN_DONT_USE)
   set_dont_use $::env(DONT_USE_CELLS)
   set_dont_use $::env(RANGE_SETUP_DONT_USE)
+  # RANGE_REPAIR_MOVES "size" leaves out the buffering pass: a round on routed wires whose misses lie on the change's
+  # own cells sizes them in place and keeps their nets' extraction, where a new buffer's nets have only the placement
+  # estimate (r29's first round read +0.252 ns on it and -0.063 ns once routed)
+  set moves [expr {[info exists ::env(RANGE_REPAIR_MOVES)] ? $::env(RANGE_REPAIR_MOVES) : "buffer"}]
   for {set pass 0} {$pass < $::env(RANGE_REPAIR_PASSES)} {incr pass} {
     hold_release $cells 1
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -sequence "sizeup,swap"
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -sequence [expr {$moves eq "size" ? "sizeup" : "sizeup,swap"}]
     hold_release $cells 0
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
-      -sequence "buffer,split"
+    if {$moves ne "size"} {
+      repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+        -sequence "buffer,split"
+    }
     incr reverted [keep_release $cells]
   }
   unset_dont_use $::env(RANGE_SETUP_DONT_USE)
@@ -516,6 +523,48 @@ proc repair_change {cells setup_margin hold_margin} {
   func_timing
   incr reverted [keep_release $cells]
   note "repair: $reverted resizes of release cells undone"
+}
+
+# A slew miss on a net that a release cell drives, which repair_design mends by sizing that cell up and keep_release then
+# undoes, gets a buffer of RANGE_SLEW_BUFFER beside the driver. The nets on the memories are routed again in every ECO
+# route: u_coef's A_MEN, driven by a nand2_1 over some 500 um, read 0.551 ns in release 2.0 and 0.639 ns against 0.595
+# after r28's route.
+proc buffer_release_slews {cells} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set cut [string last / $name]
+    set inst [$::block findInst [string range $name 0 $cut-1]]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] [string range $name 0 $cut-1]]]
+    }
+    if {$inst eq "NULL"} {
+      error "range eco: slew miss on $name, whose cell the database does not name"
+    }
+    set net [[$inst findITerm [string range $name $cut+1 end]] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $cells [$iterm getInst]]} {
+        dict set nets [$net getName] [$iterm getInst]
+      }
+    }
+  }
+  set count 0
+  dict for {name driver} $nets {
+    lassign [$driver getLocation] x y
+    # the buffer's name is the prefix and a serial number
+    if {[catch {insert_buffer -buffer_cell $::env(RANGE_SLEW_BUFFER) -net [get_nets $name] \
+                  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name range_slew_buffer} error]} {
+      note "slew miss on $name, driven by release cell [$driver getName], not buffered: $error"
+      continue
+    }
+    note "slew miss on $name, driven by release cell [$driver getName]: buffered with $::env(RANGE_SLEW_BUFFER)"
+    incr count
+  }
+  return $count
 }
 
 # new and repaired cells are legalized with the release's cells locked
