@@ -270,3 +270,12 @@ parasitics, later ones on extracted parasitics.
      - 
      - 0
      - 
+   * - :doc:`r29_range_eco`
+     - bd59342
+     - release 2.1: integrator limit joined through each register's scan multiplexer, gates on leaves without registers, release slew misses buffered; first repair round signed off but for two setup endpoints of the change's own logic and two scan_en leaves at fanout 9; sizing round -0.051 ns
+     - -0.063
+     - -0.068
+     - +0.013
+     - 
+     - 0
+     - 
