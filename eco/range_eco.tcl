@@ -612,14 +612,16 @@ foreach members $chains {
 # a new input joins the copy of its signal, through the buffers that the release has on it, whose driver is nearest and
 # has room under the fanout limit, among the copies within RANGE_INPUT_COPY_DEPTH buffers of the signal's own net: on
 # the deepest copies of a wide signal the change's paths begin late, since the release sized that tree for its own
-# loads (r29: enable_rise_seen reached a new buf_16 through six release buffers, 1.85 ns, on the worst path left)
-proc copies_of {net} {
+# loads (r29: enable_rise_seen reached a new buf_16 through six release buffers, 1.85 ns, on the worst path left). A pin
+# on scan_en takes the nearest copy at any depth, as the release's flops do: on scan_en's own net 36 new flops read
+# 2.65 ns of slew against 2.51 (r30's first try).
+proc copies_of {net limit} {
   set copies [list $net]
   set todo [list [list $net 0]]
   while {[llength $todo]} {
     lassign [lindex $todo 0] current depth
     set todo [lrange $todo 1 end]
-    if {$depth >= $::env(RANGE_INPUT_COPY_DEPTH)} continue
+    if {$depth >= $limit} continue
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
@@ -658,6 +660,7 @@ proc load_count {net} {
 }
 
 set moved_inputs 0
+set scan_tree [copies_of $scan_enable 1000]
 foreach inst $added {
   if {[$inst findITerm SCE] ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
     [$inst findITerm SCE] connect $scan_enable
@@ -669,12 +672,17 @@ foreach inst $added {
     if {[[$iterm getMTerm] getName] eq "A1" && [dict exists $join_selects $inst]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set copies_here [copies_of $net]
+    # a pin on scan_en's tree, a scan join's select and scan enable gate among them, may take any of its nets and leaves
+    # its own when that is over the fanout limit: on the leaf of the joined register, two leaves took nine loads (r29)
+    set on_scan [expr {[lsearch -exact $scan_tree $net] >= 0}]
+    set copies_here [expr {$on_scan ? $scan_tree : [copies_of $net $::env(RANGE_INPUT_COPY_DEPTH)]}]
     if {[llength $copies_here] < 2} continue
-    set best $net
+    set overfull [expr {$on_scan && [load_count $net] > 8}]
+    set best [expr {$overfull ? "" : $net}]
     set best_distance ""
     foreach copy $copies_here {
       if {$copy ne $net && [load_count $copy] >= 8} continue
+      if {$copy eq $net && $overfull} continue
       set point [driver_point $copy]
       if {$point eq ""} continue
       lassign $point copy_x copy_y
@@ -683,6 +691,9 @@ foreach inst $added {
         set best $copy
         set best_distance $distance
       }
+    }
+    if {$best eq ""} {
+      error "range eco: no copy of [$net getName] with room for [$inst getName]"
     }
     if {$best ne $net} {
       $iterm disconnect
