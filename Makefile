@@ -391,6 +391,10 @@ export RANGE_GATE_BUFFER ?= sg13g2_buf_8
 export RANGE_SLEW_BUFFER ?= sg13g2_buf_4
 # a new input joins a copy of its signal at most this many release buffers from the signal's own net
 export RANGE_INPUT_COPY_DEPTH ?= 1
+# reach in um within which the sizing round looks for a clock leaf for a new flop that misses setup (skew_new_flops)
+export RANGE_SKEW_REACH ?= 80
+# the hold slack down to which such a move is taken, for the hold repair after it
+export RANGE_SKEW_HOLD_FLOOR ?= -0.1
 # target density of the global placement of the new cells among the locked release cells
 export RANGE_PLACE_DENSITY ?= 0.75
 export RANGE_CONGESTION_ITERATIONS ?= 10
@@ -466,7 +470,8 @@ export RANGE_REPAIR_PASSES ?= 2
 export RANGE_SETUP_DONT_USE ?= sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 RANGE_REPAIR_VARS := $(RANGE_ROUTE_VARS) SDC_FILE SHIFT_SDC_FILE RCX_RULES RANGE_SETUP_MARGIN RANGE_HOLD_MARGIN ECO_DESIGN_DONT_USE \
   RANGE_REPAIR_ROUNDS RANGE_REPAIR_PASSES RANGE_PLACE_DENSITY RANGE_SETUP_DONT_USE RANGE_ROUTED_SETUP_MARGIN \
-  RANGE_ROUTED_HOLD_MARGIN RANGE_GATE_BUFFER RANGE_SLEW_BUFFER RANGE_INPUT_COPY_DEPTH
+  RANGE_ROUTED_HOLD_MARGIN RANGE_GATE_BUFFER RANGE_SLEW_BUFFER RANGE_INPUT_COPY_DEPTH RANGE_SKEW_REACH \
+  RANGE_SKEW_HOLD_FLOOR
 
 # a repair round: input database, output database, the folder of the round and the routing report of the stage before
 define range_repair

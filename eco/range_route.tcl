@@ -220,6 +220,10 @@ proc route_changed {changed folder} {
   set step [ord::microns_to_dbu 20.0]
   set areas [dict create]
   set changed_cells [dict create]
+  # the clock nets that skew_new_flops gave or took a clock pin
+  foreach net $::skew_nets {
+    touch $net
+  }
   foreach inst $changed {
     dict set changed_cells $inst 1
     foreach iterm [$inst getITerms] {
@@ -515,6 +519,9 @@ proc repair_change {cells setup_margin hold_margin} {
     }
     incr reverted [keep_release $cells]
   }
+  if {$moves eq "size"} {
+    skew_new_flops $cells
+  }
   unset_dont_use $::env(RANGE_SETUP_DONT_USE)
   set_dont_use $::env(DONT_USE_CELLS)
   repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
@@ -565,6 +572,118 @@ proc buffer_release_slews {cells} {
     incr count
   }
   return $count
+}
+
+# A new flop whose inputs still miss setup moves its clock pin to another leaf of the same clock source (the same gate or
+# port through buffers), with room under the fanout limit and within RANGE_SKEW_REACH um, where the worse of its input and
+# output setup slacks is best and hold at its pins stays above RANGE_SKEW_HOLD_FLOOR, which the hold repair after it
+# takes up: a late leaf gives the flop's own inputs time that its outputs have to spare. In r30 result_outside_q hung on
+# a leaf 0.41 ns earlier than its inputs' launch; on r29's database a later leaf took it from -0.063 to +0.060 ns, with
+# hold at -0.020 ns on its scan input.
+set ::skew_nets {}
+proc clock_source {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [regsub {_clone[0-9]+$} [$driver getName] {}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+proc pin_slack {inst pin kind} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 1e9
+  }
+  set slack [get_property [get_pins "[$inst getName]/$pin"] $kind]
+  if {$slack eq "" || ![string is double $slack] || $slack > 1e6} {
+    return 1e9
+  }
+  return $slack
+}
+proc flop_slacks {inst} {
+  set input 1e9
+  set hold 1e9
+  foreach pin {D SCD SCE} {
+    set input [expr {min($input, [pin_slack $inst $pin slack_max])}]
+    set hold [expr {min($hold, [pin_slack $inst $pin slack_min])}]
+  }
+  set output [pin_slack $inst Q slack_max]
+  set hold [expr {min($hold, [pin_slack $inst Q slack_min])}]
+  return [list $input $output $hold]
+}
+proc skew_new_flops {cells} {
+  set reach [ord::microns_to_dbu $::env(RANGE_SKEW_REACH)]
+  # register leaves: clock nets whose loads are flop clock pins only
+  set leaves {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads 0
+    set flops 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      if {[[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm Q] eq "NULL"} {
+        set flops 0
+      }
+    }
+    if {$flops && $loads > 0} {
+      lappend leaves $net
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {[dict exists $cells $inst] || [$inst findITerm Q] eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    lassign [flop_slacks $inst] input output hold
+    if {$input >= 0} continue
+    set clock [$inst findITerm CLK]
+    set home [$clock getNet]
+    set source [clock_source $home]
+    set best $home
+    set best_score [expr {min($input, $output)}]
+    set start_score $best_score
+    lassign [$inst getLocation] x y
+    foreach leaf $leaves {
+      if {$leaf eq $home} continue
+      set loads 0
+      set near 0
+      foreach iterm [$leaf getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+        if {abs($leaf_x - $x) + abs($leaf_y - $y) <= $reach} {
+          set near 1
+        }
+      }
+      if {!$near || $loads >= 8 || [clock_source $leaf] ne $source} continue
+      $clock disconnect
+      $clock connect $leaf
+      lassign [flop_slacks $inst] new_input new_output new_hold
+      set score [expr {min($new_input, $new_output)}]
+      if {$new_hold >= $::env(RANGE_SKEW_HOLD_FLOOR) && $score > $best_score + 0.005} {
+        set best $leaf
+        set best_score $score
+      }
+      $clock disconnect
+      $clock connect $home
+    }
+    if {$best ne $home} {
+      $clock disconnect
+      $clock connect $best
+      lappend ::skew_nets $home $best
+      note [format "%s: clock pin moved from %s to %s, worse setup slack of its pins %.3f to %.3f ns" [$inst getName] \
+        [$home getName] [$best getName] $start_score $best_score]
+    } else {
+      note [format "%s: inputs at %.3f ns, outputs at %.3f ns, no leaf in reach does better" [$inst getName] $input $output]
+    }
+  }
 }
 
 # new and repaired cells are legalized with the release's cells locked
