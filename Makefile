@@ -476,7 +476,7 @@ RANGE_REPAIR_VARS := $(RANGE_ROUTE_VARS) SDC_FILE SHIFT_SDC_FILE RCX_RULES RANGE
 # a repair round: input database, output database, the folder of the round and the routing report of the stage before
 define range_repair
 $$(RANGE_STAMPS)/$(3): $$(RANGE_FLOW)/$(1) FORCE
-	$$(call stamp,$$< flow/open.tcl flow/wire_rc.tcl flow/parasitics.tcl eco/range_route.tcl eco/range_repair.tcl $$(CONSTRAINTS),$$(RANGE_REPAIR_VARS) RANGE_REPAIR_MOVES_$(3))
+	$$(call stamp,$$< flow/open.tcl flow/wire_rc.tcl flow/parasitics.tcl eco/range_route.tcl eco/range_repair.tcl $$(CONSTRAINTS),$$(RANGE_REPAIR_VARS) RANGE_REPAIR_MOVES_$(3) RANGE_PASS_VIOLATIONS_$(3))
 
 $$(RANGE_FLOW)/$(2): $$(RANGE_STAMPS)/$(3)
 	@echo "stage $(3)"
@@ -486,7 +486,8 @@ $$(RANGE_FLOW)/$(2): $$(RANGE_STAMPS)/$(3)
 	  tail -n 30 $$(RANGE_FLOW)/logs/$(3)_extract.log; echo "stage $(3) failed, see $$(RANGE_FLOW)/logs/$(3)_extract.log"; exit 1; \
 	fi; \
 	if ! FLOW_BUILD=$$(RANGE_FLOW) RANGE_INPUT=$(1) RANGE_FOLDER=$(3) RANGE_DRC=$(4) RANGE_EXTRACT_ONLY=0 RANGE_OUTPUT=$(2) \
-	  RANGE_REPAIR_MOVES=$$(RANGE_REPAIR_MOVES_$(3)) $$(OPENROAD) eco/range_repair.tcl > $$(RANGE_FLOW)/logs/$(3).log 2>&1; then \
+	  RANGE_REPAIR_MOVES=$$(RANGE_REPAIR_MOVES_$(3)) RANGE_PASS_VIOLATIONS=$$(RANGE_PASS_VIOLATIONS_$(3)) \
+	  $$(OPENROAD) eco/range_repair.tcl > $$(RANGE_FLOW)/logs/$(3).log 2>&1; then \
 	  tail -n 30 $$(RANGE_FLOW)/logs/$(3).log; echo "stage $(3) failed, see $$(RANGE_FLOW)/logs/$(3).log"; exit 1; \
 	fi; \
 	echo "$(3) $$$$((SECONDS - start)) s" | tee -a $$(RANGE_FLOW)/reports/runtimes.txt
@@ -497,6 +498,10 @@ endef
 # database on unchanged, and a round whose route does not close passes its input on.
 RANGE_REPAIR_MOVES_range_repair := buffer
 RANGE_REPAIR_MOVES_range_repair2 := size
+# the first round passes up to two routing violations on to the second, whose fresh session takes them up; the second
+# passes none
+RANGE_PASS_VIOLATIONS_range_repair := 2
+RANGE_PASS_VIOLATIONS_range_repair2 := 0
 $(eval $(call range_repair,6_range_eco.odb,6_range_repair.odb,range_repair,range_eco/drc.rpt))
 $(eval $(call range_repair,6_range_repair.odb,6_range_repair2.odb,range_repair2,range_repair/drc.rpt))
 

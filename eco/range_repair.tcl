@@ -137,10 +137,15 @@ if {$violations > 0 && !$all_new} {
   }
 }
 
-# a round whose route does not close is dropped: its input goes on, with the routing report that came with it
+# A round whose route does not close is dropped: its input goes on, with the routing report that came with it. A round
+# with RANGE_PASS_VIOLATIONS set passes a route that left only a few violations (at most RANGE_PASS_VIOLATIONS) on to
+# the next round, whose fresh session takes them up first: in r28 and r30 an antenna round left two Metal2 shorts beside
+# a diode at x 1872 um, y 761 um, which no rip-up round of the same session cleared and a fresh session did (r28).
 lassign [drc_nets $folder/drc.rpt] violations_left nets_left
 set lost [unrouted_nets]
-if {$violations_left > 0 || [llength $lost] > 0} {
+if {[llength $lost] == 0 && $violations_left > 0 && $violations_left <= $::env(RANGE_PASS_VIOLATIONS)} {
+  note "route left $violations_left violations: the round passes them on to the next, with its routing report"
+} elseif {$violations_left > 0 || [llength $lost] > 0} {
   note "route left $violations_left violations and [llength $lost] nets without wires: the round is dropped, its input goes on"
   file rename -force $folder/drc.rpt $folder/drc_dropped.rpt
   file copy -force $route_report $folder/drc.rpt
