@@ -498,21 +498,24 @@ endef
 # database on unchanged, and a round whose route does not close passes its input on.
 RANGE_REPAIR_MOVES_range_repair := buffer
 RANGE_REPAIR_MOVES_range_repair2 := size
+RANGE_REPAIR_MOVES_range_repair3 := skew
 # the first round passes up to two routing violations on to the second, whose fresh session takes them up; the second
 # passes none
 RANGE_PASS_VIOLATIONS_range_repair := 2
 RANGE_PASS_VIOLATIONS_range_repair2 := 0
+RANGE_PASS_VIOLATIONS_range_repair3 := 0
 $(eval $(call range_repair,6_range_eco.odb,6_range_repair.odb,range_repair,range_eco/drc.rpt))
 $(eval $(call range_repair,6_range_repair.odb,6_range_repair2.odb,range_repair2,range_repair/drc.rpt))
+$(eval $(call range_repair,6_range_repair2.odb,6_range_repair3.odb,range_repair3,range_repair2/drc.rpt))
 
 # release 2.1 takes the second round's database. In r28 a second round that buffered as well read +0.175 ns of setup on
 # its estimate and came out at -1.229 ns once routed; in r29 the first round left -0.063 ns on two endpoints of the
 # change's own logic, which the sizing round takes up
-range-eco: $(RANGE_FLOW)/6_range_repair2.odb
+range-eco: $(RANGE_FLOW)/6_range_repair3.odb
 
 # final database, stream and views of release 2.1, by the same rules as release 2.0's
-range-views: $(RANGE_FLOW)/6_range_repair2.odb $(RANGE_FLOW)/results/1_synth.v
-	@$(MAKE) --no-print-directory FLOW_BUILD=$(RANGE_FLOW) FINAL_SOURCE=6_range_repair2.odb gds views
+range-views: $(RANGE_FLOW)/6_range_repair3.odb $(RANGE_FLOW)/results/1_synth.v
+	@$(MAKE) --no-print-directory FLOW_BUILD=$(RANGE_FLOW) FINAL_SOURCE=6_range_repair3.odb gds views
 
 # picture of release 2.1's final layout, the range change in green
 runs/range_layout.png: $(RANGE_FLOW)/final.odb flow/layout_image.py

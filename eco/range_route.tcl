@@ -508,8 +508,12 @@ proc repair_change {cells setup_margin hold_margin} {
   # RANGE_REPAIR_MOVES "size" leaves out the buffering pass: a round on routed wires whose misses lie on the change's
   # own cells sizes them in place and keeps their nets' extraction, where a new buffer's nets have only the placement
   # estimate (r29's first round read +0.252 ns on it and -0.063 ns once routed)
+  # RANGE_REPAIR_MOVES "skew" only moves the clock pins of new flops that miss setup, on the extracted wires
   set moves [expr {[info exists ::env(RANGE_REPAIR_MOVES)] ? $::env(RANGE_REPAIR_MOVES) : "buffer"}]
-  for {set pass 0} {$pass < $::env(RANGE_REPAIR_PASSES)} {incr pass} {
+  if {$moves eq "skew"} {
+    skew_new_flops $cells
+  }
+  for {set pass 0} {$pass < $::env(RANGE_REPAIR_PASSES) && $moves ne "skew"} {incr pass} {
     hold_release $cells 1
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -sequence [expr {$moves eq "size" ? "sizeup" : "sizeup,swap"}]
     hold_release $cells 0
