@@ -279,3 +279,12 @@ parasitics, later ones on extracted parasitics.
      - 
      - 0
      - 
+   * - :doc:`r30_range_eco`
+     - d55bc17 to e4bec13
+     - release 2.1: shallow input copies, repair margin 0.18 ns before the route, first round passing two diode shorts on, sizing round, clock-pin round for a new flop; sign-off run: 29 checks passed, setup misses by 0.0187 ns on one release 2.0 endpoint; every own script passes
+     - -0.019
+     - -0.019
+     - +0.013
+     - 
+     - 0
+     - 

@@ -22,9 +22,9 @@ and every own script passes on it. Release 2.0 is that database; see
 [Release 2.0](#release) for how the run was made and what it was not.
 Release 2.1, which adds the programmable equalizer code range as an ECO on
 release 2.0's routed database, is not signed off yet: its ECO routes clean
-with no release cell changed and its clocks now pass, but setup on release
-2.0's integrator update, one memory pin's slew, the added-cell goal and the
-own clock insertion limit still miss (r28); see [Release 2.1](#range).
+with no release cell changed, and in r30 every check of `signoff run` and
+every own script passes on it but setup, which misses by 0.019 ns on one
+release 2.0 read-data endpoint; see [Release 2.1](#range).
 
 ## Targets
 
@@ -87,30 +87,29 @@ Closed:
   and the sample-input hold miss of r14 (r19 onwards).
 
 <a id="open"></a>Open and weak points (`signoff/pending` is empty):
-- Release 2.1 is not signed off (see [Release 2.1](#range),
-  `runs/r28_range_eco.rst` and `runs/r27_range_eco.rst`). Setup misses on
-  release 2.0's integrator update: the patch's select in front of the
-  integrator registers' D pins adds 0.63 ns to a path that release 2.0 closed
-  with +0.150 ns, and the repair may size only the change's cells. Three
-  attempts have missed it: r27 try 12 (-0.305 ns, every new cell's nets
-  routed again), r28's first repair round (-0.505 ns, only the repair's
-  cells and the nets around them routed again) and r28's second round
-  (-1.229 ns, whose buffers on release nets read +0.175 ns on the
-  estimate). Of the first round's 0.76 ns between its estimate and the
-  routed figure, about 0.37 ns went in the legalization of its cells and
-  0.39 ns in the change's routes among kept wires (release 2.0's own routes
-  cost 0.08 ns against the same estimate). Not yet tried: joining the
-  integrator limit through the scan flop's own multiplexer (SCE and SCD)
-  instead of a gate in front of D. On r28's database `signoff run
-  signoff/amble_dlm_range.toml` passes 27 checks (`frozen`, `equiv`, `drc`,
-  `lvs`, `clocks` among them) and fails `slack` (-0.505 ns, 25 endpoints),
-  `electrical` (slew 0.639 ns against 0.5952 at `u_coef.u_macro/A_MEN`,
-  a memory net that each ECO route takes up again) and `goals` (1,912
-  cells added against the bound of 1,900). Of the own scripts, clock
-  insertion fails (2.938 ns against 2.7: the new gate and its copies hang
-  at different tree depths and each drives its flops through a buffer);
-  scan flush, the reset x-simulation, utilization, gating share, power and
-  the TopMetal2 rule pass.
+- Release 2.1 is not signed off (see [Release 2.1](#range) and the run
+  records r27 to r30). Setup is the one check of `signoff run` that it
+  misses: -0.0187 ns on one release 2.0 endpoint, `access_read_data[14]`
+  (r30). Well-founded attempts at setup, with their best figures:
+  r27 try 12 (-0.305 ns) and r28 (-0.505 ns; its second round -1.229 ns)
+  with the integrator limit in front of the D pins, which added 0.63 ns
+  to release 2.0's integrator update; r29 with that limit joined through
+  each integrator register's own scan multiplexer, which took the
+  integrator paths off the worst list (-0.063 ns after one round, -0.051
+  ns after a sizing round, on the change's own logic); r30 with shallow
+  input copies, a larger margin before the route, a sizing round and a
+  clock-pin move for a new flop (-0.019 ns). The cause of what is left:
+  each repair round routes again every net on the memories and ports (the
+  router cannot read back their off-grid access, DRT-1010, run r16) and
+  the nets of the cells beside each change, and release 2.0 endpoints that
+  stood at +0.19 to +0.24 ns after one round stood at -0.02 to +0.01 ns
+  after the next; the repairs may not change release cells. Not yet tried:
+  sizing the change's `sg13g2_buf_1` on that path on the extracted wires
+  after the clock-pin move, and keeping the memory and port nets' wires in
+  the late rounds.
+- `eco/range_route.tcl` (`clock_source`) and `eco/range_eco.tcl`
+  (`tree_roots`) repeat the walk up a clock tree's buffers (reported by
+  `duplicates`), left as run.
 - The ECO's global route is a plain `global_route` of the nets without
   guides, since its incremental mode did not finish on the change (r26).
   Each antenna repair strips some untouched nets of their wires (150 in
@@ -186,7 +185,13 @@ and bench change is `eco/range_rtl.patch` and `eco/range_tb.patch`, which
 stands in two modules (`loop_range` in the loop, `csr_range` in the register
 bank) that join the old logic only at register inputs: each changed
 register's release 2.0 next state goes in and its new next state comes out,
-so the change adds cells and removes none. The ECO (`make range-eco`):
+so the change adds cells and removes none. The integrators' limit, a kit
+multiplexer in the RTL between the old next state and the limited value
+under an early load, joins through each integrator register's own scan
+multiplexer: the register keeps its D net, its scan enable takes `scan_en`
+OR the load and its scan data a multiplexer of the chain and the limited
+value, so release 2.0's path into D keeps its cells and wires. The ECO
+(`make range-eco`):
 
 1. synthesizes the patched RTL twice, flat (the netlist that `equiv` proves
    the result against) and with the two range modules kept whole;
@@ -196,7 +201,9 @@ so the change adds cells and removes none. The ECO (`make range-eco`):
 3. places the new cells with the global placer among the locked release
    cells, gives a new clock gate a copy for every eight registers and a
    clock buffer, hangs each new clock pin on the nearest leaf with room under
-   the fanout limit (a flop on a leaf that clocks registers only),
+   the fanout limit (a flop on a leaf that clocks registers only, a gate on
+   one that clocks none), hangs each new input on the nearest copy of its
+   signal at most one release buffer deep (any leaf of `scan_en`'s tree),
    stitches the new scan flops into the nearest chain and moves flops
    across chain boundaries until the eight chains are equal again, and
    repairs the change's timing on the placement estimate;
@@ -204,7 +211,10 @@ so the change adds cells and removes none. The ECO (`make range-eco`):
    beside a new cell, and the nets on the memories and ports, then repairs
    what the change left open on extracted wires, routing again the nets of
    every cell that the repair added, resized or whose pins it swapped
-   (`eco/range_repair.tcl`; a second round is a target of its own).
+   (`eco/range_repair.tcl`), in two rounds: the first sizes and buffers,
+   the second only sizes the change's cells and moves the clock pin of a
+   new flop that still misses setup to a later leaf of the same clock.
+   A slew miss on a release cell's net gets a buffer beside its driver.
 
 `signoff/amble_dlm_range.toml` signs it off with the same locked limits, the
 patched copy's RTL and bench, and a `[frozen]` table whose start is release
@@ -221,36 +231,44 @@ rounds. The repair stage then reads the extracted wires, written in a
 session of its own, and repairs and routes again what still misses
 (`runs/r27_range_eco.rst`), routing again the nets of every cell that it
 added, resized or whose inputs it swapped (`runs/r28_range_eco.rst`). The
-range logic limits each code from its register one step after the
-rounding, so that the limit stays off release 2.0's rounding path, and
-registers the `RANGE` comparison of an update a step before the strobe.
+first round may pass up to two routing violations on to the second, whose
+fresh session takes them up (`runs/r30_range_eco.rst`). The range logic
+limits each code from its register one step after the rounding, so that
+the limit stays off release 2.0's rounding path, registers the `RANGE`
+comparison of an update a step before the strobe, and joins the
+integrators' limit through their scan multiplexers (`runs/r29_range_eco.rst`).
 
-![final layout of release 2.1, r28](runs/range_layout.png)
+![final layout of release 2.1, r30](runs/range_layout.png)
 
-The picture is the final layout of r28 (`make runs/range_layout.png`), with
+The picture is the final layout of r30 (`make runs/range_layout.png`), with
 the cells of the range change in bright green beside the loop in the upper
 right.
 
-State (r28, `make -o build/flow/final.odb signoff-range` at c49b7d0 in a
+State (r30, `runs/r30_range_eco.rst`: the ECO stage and three repair rounds
+from d55bc17 to e4bec13, then `make -o build/flow/final.odb -o
+build/range/flow/6_range_eco.odb -o build/range/flow/6_range_repair.odb -o
+build/range/flow/6_range_repair2.odb signoff-range` at e4bec13, in a
 development build whose release 2.0 stages are r23's database, 8 threads):
-the ECO runs from release 2.0's final database to a routed database with
-views; the ECO stage took 3,022 s and its repair round 2,287 s, and the
-repair round's route closed in its first pass with no release cell moved,
-removed or resized. Release 2.1 is **not signed off**: `signoff run
-signoff/amble_dlm_range.toml` gives SIGNOFF FAIL with 27 checks passed and
-`slack`, `electrical` and `goals` failed, and the own clock insertion
-script fails (see [Open](#open)). Its figures: 1,695 lifted cells and
-1,912 cells added in all, 7,760 nets routed again by the tool's count
-(against 74,968 for a full reroute), eight chains of 896 or 897 flops
-(scan flush passes), setup -0.505 ns, hold +0.0128 ns, insertion 2.938 ns,
-utilization 54.29% at the start and 61.39% final, idle 9.7% and half
-rate 59.5% of full-load standard-cell power.
+the ECO stage took 1,286 s and its three repair rounds 1,887, 1,074 and
+772 s, with no release cell moved, removed or resized. Release 2.1 is
+**not signed off**: `signoff run signoff/amble_dlm_range.toml` gives
+SIGNOFF FAIL with 29 checks passed and only `slack` failed (-0.0187 ns,
+one endpoint, `u_csr.select_entry_high[4]` to `access_read_data[14]`, a
+release 2.0 path on which the change has one `sg13g2_buf_1`); `frozen`,
+`equiv`, `gatesim`, `drc`, `lvs`, `electrical`, `clocks` and `goals` pass.
+Every own script passes: clock insertion 2.668 ns, scan flush (eight
+chains of 896 or 897 flops), the reset x-simulation, utilization 54.29% at
+the start and 61.38% final, gating share 98.7%, idle 9.7% and half rate
+59.5% of full-load standard-cell power, and the TopMetal2 rule. Its figures:
+1,695 lifted cells and 1,864 cells added in all, 7,674 nets routed again by
+the tool's count (against 74,968 for a full reroute), setup -0.0187 ns,
+hold +0.0127 ns.
 
 Its function checks pass on the patched copy (`signoff run
 signoff/amble_dlm_range.toml --only lock,design,bench,coverage,mutants`,
 also in CI): all twelve bench runs, 97.98% of lines and 96.83% of
 branches, and 27 of 30 and 17 of 20 mutants caught, the survivors all in
-release 2.0's modules (r28, 514de9e).
+release 2.0's modules (r28, 514de9e, and again in r30's sign-off run).
 
 The release 2.0 bench case `resets` reads 0x017 as an unlisted address and
 `IRQ_EN[7]` as a reserved bit, both of which release 2.1 defines, so the
