@@ -214,9 +214,17 @@ What the next attempt can take from this
 ----------------------------------------
 
 * The one endpoint left is a release 2.0 path that carries one cell of the
-  change (``u_csr.u_range.range_cell_214``, a ``sg13g2_buf_1``, 0.162 ns):
-  a sizing step on the extracted wires after the clock-pin move, on the
-  change's cells of the paths still missing.
+  change (``u_csr.u_range.range_cell_214``, a ``sg13g2_buf_1``, 0.162 ns).
+  The kept-module synthesis put it between the old read data and the
+  register because the new registers drive no bit 14: in
+  ``build/range/logic/range_logic.tcl`` twelve ``sg13g2_buf`` cells take a
+  ``next`` binding straight to a module output. A session on r30's final
+  database and its extraction, with no route (a scratch OpenROAD session,
+  not committed), put the register's D pin on the buffer's input net: the
+  endpoint read +0.123 ns and the design +0.004 ns (``window_level[14]``
+  next); ``sg13g2_buf_2`` and ``sg13g2_buf_4`` in the buffer's place read
+  -0.021 and -0.025 ns. Leaving a register whose new next state is its
+  old one out of the join is the next change to the extraction.
 * The release endpoints move by up to 0.25 ns between rounds since every
   round routes again every net on the memories and ports; keeping their
   wires in the later rounds would keep release 2.0's timing as the round

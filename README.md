@@ -103,10 +103,18 @@ Closed:
   router cannot read back their off-grid access, DRT-1010, run r16) and
   the nets of the cells beside each change, and release 2.0 endpoints that
   stood at +0.19 to +0.24 ns after one round stood at -0.02 to +0.01 ns
-  after the next; the repairs may not change release cells. Not yet tried:
-  sizing the change's `sg13g2_buf_1` on that path on the extracted wires
-  after the clock-pin move, and keeping the memory and port nets' wires in
-  the late rounds.
+  after the next; the repairs may not change release cells. The last
+  endpoint's path carries a `sg13g2_buf_1` of the change
+  (`u_csr.u_range.range_cell_214`) that the kept-module synthesis put
+  between the old read data and the register, since the new registers
+  drive no bit 14; twelve such pass-through buffers stand in front of
+  release 2.0 D pins. Measured on r30's final database and extraction
+  without a route: the register's D pin on the buffer's input net reads
+  +0.123 ns there and +0.004 ns for the design (`sg13g2_buf_2` or
+  `sg13g2_buf_4` in its place read -0.021 and -0.025 ns). Not yet tried:
+  leaving a register whose new next state is its old one out of the join
+  in `eco/range_extract.py`, and keeping the memory and port nets' wires
+  in the late rounds.
 - `eco/range_route.tcl` (`clock_source`) and `eco/range_eco.tcl`
   (`tree_roots`) repeat the walk up a clock tree's buffers (reported by
   `duplicates`), left as run.
