@@ -19,7 +19,10 @@ What changed against r29
   nearest leaf of that tree with room under the fanout limit and leaves an
   overfull one. The first try of r30, with the depth limit on every pin,
   left 36 new flops on ``scan_en``'s own net at 2.65 ns of slew against
-  2.51 and was stopped before its route.
+  2.51 and was stopped before its route. A second try, which freed only
+  scan-enable pins from the depth limit, was stopped in its route once
+  r29's sign-off run had shown the two ``scan_en`` leaves at nine loads;
+  the third try is the one recorded here.
 * The repair before the route takes the change's paths to 0.18 ns
   (``RANGE_SETUP_MARGIN``, 0.1 before): r29's worst change path read
   -0.080 ns on that estimate and -0.585 ns once routed, and release 2.0's
