@@ -115,6 +115,12 @@ Closed:
   leaving a register whose new next state is its old one out of the join
   in `eco/range_extract.py`, and keeping the memory and port nets' wires
   in the late rounds.
+- No single `make signoff` of one commit has run both releases from a clean
+  checkout since r25 (release 2.0 alone). r30's databases came from stages
+  run at d55bc17 (ECO stage), 8c13c06 (first and second repair rounds) and
+  e4bec13 (third round, views, sign-off) in the development build; the
+  later commits do not change what the earlier stages do, as read from the
+  scripts, but that was not rerun.
 - `eco/range_route.tcl` (`clock_source`) and `eco/range_eco.tcl`
   (`tree_roots`) repeat the walk up a clock tree's buffers (reported by
   `duplicates`), left as run.
