@@ -176,7 +176,10 @@ request flop, which serves as the echo, cross back into ``clk_reg`` through
 three-flop synchronizers. Read data is loaded into a ``clk_core`` register
 when a read completes, together with the acknowledge, and changes only when a
 later read completes. ``reg_rdata`` is loaded from it at the edge that raises
-``reg_ack``. None of these data registers has a reset.
+``reg_ack``. For a read whose ``reg_req`` falls before its ``reg_ack``,
+``reg_rdata`` may instead be loaded, without ``reg_ack``, at the edge at which
+the port first samples ``reg_req`` low. None of these data registers has a
+reset.
 
 The port is free when its request flop is 0 and the synchronized echo and
 acknowledge of the previous request are both 0, and after a core reset also
@@ -352,8 +355,8 @@ Register map
 ------------
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes;
-every access is acknowledged. Reserved bits read 0 and are written as 0.
-"W1C" bits are cleared by writing 1.
+every access is acknowledged. Reserved bits read 0 and are written as 0. Writes
+to RO and RC registers are ignored. "W1C" bits are cleared by writing 1.
 
 ``GAIN_RANGE``, ``TILT_RANGE``, ``STATUS.RANGE`` and ``IRQ_EN[7]`` come with
 release 2.1. Release 2.0 reads 0 at 0x017 and 0x018 and in ``STATUS[7]`` and
@@ -460,7 +463,8 @@ for a gain range of 0 to 0.
      - ``STATE``
      - RO
      - [0] ``FIT_VALID``; [1] dwell end in flight; [2] segment valid; [7:4]
-       current segment, undefined while [2] is 0
+       current segment, undefined while [2] is 0; [2] and [7:4] kept while
+       ``CTRL.EN`` is 0
    * - 0x013
      - ``SAMPLE_COUNT``
      - RO
@@ -509,7 +513,7 @@ for a gain range of 0 to 0.
    * - 0x401 + 2j
      - ``HIST_HIGH``
      - RO
-     - bits [63:32] of the word that the last ``HIST_LOW`` read cleared
+     - bits [63:32] of the word that the last ``HIST_LOW`` read cleared (0)
 
 Firmware bring-up
 -----------------
@@ -523,7 +527,7 @@ Firmware bring-up
 5. Set ``CTRL.EN`` (with ``LOOP`` and ``HIST`` as wanted). The monitor now
    waits for the tuner's first ``smp_start``, which begins segment 0.
 
-Every enabled pilot window must lie in a segment below ``SEG_COUNT``,
+Every enabled pilot window must lie in a segment from 0 to ``SEG_COUNT``,
 because the fit waits until every enabled pilot has been measured again.
 
 Requests that meet
@@ -582,7 +586,9 @@ Requests that meet
        ``CODE_INIT`` limited to the range as it stands
        (``clamp(GAIN_INIT, GAIN_MIN, GAIN_MAX)`` and
        ``clamp(TILT_INIT, TILT_MIN, TILT_MAX)``), and the segment state
-       becomes "no segment". ``STATUS.RANGE`` is not set by this load.
+       becomes "no segment". ``STATUS.RANGE`` is not set by this load. A
+       rise while a dwell end is in flight does not stop that dwell end.
+       Which of its levels, fit and codes then stand is free.
    * - accumulator store
      - Used only by the power pass, one frame at a time; firmware has no
        access.

@@ -63,10 +63,12 @@ with ``smp_valid`` and marks the first sample of a new tuner segment.
 Samples are ignored while ``CTRL.EN`` is 0. When ``CTRL.EN`` goes from 0 to 1
 the segment state is "no segment", and samples are ignored until the first
 sample with ``smp_start``, which begins segment 0. An ignored sample is not
-counted in ``SAMPLE_COUNT``. The spacing check comes first: a sample that is
-too close is dropped and flagged even before the first segment, and only an
-accepted sample starts the next spacing interval. Each later ``smp_start``
-advances the segment number modulo ``SEG_COUNT`` (1 to 16).
+counted in ``SAMPLE_COUNT``. While ``CTRL.EN`` is 1 the spacing check comes
+first: a sample fewer than 6 cycles after the last sample counted in
+``SAMPLE_COUNT`` is dropped and flagged, even before the first segment, and
+only a counted sample starts the next spacing interval. Each later
+``smp_start`` moves segment ``s`` to ``(s + 1) mod (SEG_COUNT + 1)``, with
+``SEG_COUNT`` as it stands then, so that there are 1 to 16 segments.
 
 Within a segment, samples are numbered from 0 at the ``smp_start`` sample. A
 block is 256 consecutive samples, and ``k`` (0 to 255) is a sample's position
@@ -81,15 +83,16 @@ Dwells
 
 ``DWELL`` consecutive frames of one segment form a dwell (``DWELL`` is
 programmable from 2 to 255; a value of 0 or 1 acts as 2). The frames of a
-segment are numbered from 0, and frame ``f`` is position ``f mod DWELL`` of
-its dwell. A dwell is complete at the last sample of its last frame. Dwells
-follow each other on the same segment until the next ``smp_start``. A
-``smp_start`` after the first sample of a dwell and before its last sample
-abandons that dwell, increments ``ABANDON_COUNT`` and sets
-``STATUS.ABANDON``. An abandoned dwell updates no level, fit, code or
-histogram. A ``smp_start`` during the three fill blocks abandons nothing.
-Frames of an abandoned dwell are still processed and counted in
-``FRAME_COUNT``.
+segment are numbered from 0, and while ``DWELL`` does not change, frame ``f``
+is position ``f mod DWELL`` of its dwell. Each dwell takes ``DWELL`` as it
+stands at its first sample, so a write applies from the next dwell. A dwell is
+complete at the last sample of its last frame. Dwells follow each other on the
+same segment until the next ``smp_start``. A ``smp_start`` after the first
+sample of a dwell and before its last sample abandons that dwell, increments
+``ABANDON_COUNT`` and sets ``STATUS.ABANDON``. An abandoned dwell updates no
+level, fit, code or histogram. A ``smp_start`` during the three fill blocks
+abandons nothing. Frames of an abandoned dwell are still processed and counted
+in ``FRAME_COUNT``.
 
 Clearing ``CTRL.EN`` stops sample acceptance at once. Frames that are
 complete and dwell ends that have begun are finished. A dwell left open is
@@ -393,9 +396,12 @@ At the end of a dwell the steps run in this order: last-frame power pass and
 window sums, levels, fit, loop, ``eq_strobe``, alarms and histograms. Register
 writes that change their inputs (``WINDOW``, the targets, gains, ``FIT_REF``,
 the code range and the alarm settings) are held off while a dwell end is in
-flight, and take effect after it. ``CTRL.LOOP`` and ``CTRL.HIST`` are not
-held off, and a dwell end uses the value at the step that reads it. Alarm and histogram
-updates end within 3,000 cycles of the dwell's last sample.
+flight, and take effect after it. A dwell end is in flight, and ``STATE[1]``
+reads 1, from its last sample until its alarm and histogram updates end. A
+write that takes effect within two cycles of the last sample may come before or
+after the dwell end. ``CTRL.LOOP`` and ``CTRL.HIST`` are not held off, and a
+dwell end uses the value at the step that reads it. Alarm and histogram updates
+end within 3,000 cycles of the dwell's last sample.
 
 Frame schedule
 ==============
