@@ -1,7 +1,6 @@
 {
   "top": "amble_dlm",
   "files": [
-    "rtl/sync_2ff.sv",
     "rtl/sync_3ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",

@@ -1,7 +1,7 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json	2026-12-27 04:27:47.186263740 +0000
 +++ b/design.json	2026-12-27 04:27:47.196316636 +0000
-@@ -21,10 +21,12 @@
+@@ -20,10 +20,12 @@
      "rtl/log2_level.sv",
      "rtl/window_sum.sv",
      "rtl/tilt_fit.sv",
