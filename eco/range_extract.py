@@ -3,7 +3,8 @@
 
 The change joins the released netlist only where names survive flattening: register and clock-gate pins
 and ports. Every input of a range module must reach one of those, and every output either feeds the
-other range module or is the only driver of a register's D input.
+other range module or is the only driver of a register's D input. A register whose new next state is its old one,
+through the feedthrough buffers that synthesis puts between a kept module's input and output ports, is left as it is.
 
 A kit multiplexer that the RTL instantiates as u_select, between a register's old next state (A0) and a value of the
 change (A1) under an early select (S), is joined through the register's own scan multiplexer instead of in front of its D
@@ -176,6 +177,7 @@ def main():
 
     cells = []
     joins = []
+    unchanged = set()
     for inst_name, inst in sorted(instances.items()):
         module = modules[inst["type"]]
         prefix = inst_name + "."
@@ -221,8 +223,44 @@ def main():
                      for name in [name if len(net["bits"]) == 1 else f"{name}[{net['bits'].index(bit)}]"]]
             return [name + "$_" + suffix for name in sorted(local + outer_names.get(bit, []))]
 
+        # an output whose new next state is its register's old one, through buffers only (the feedthrough buffers that
+        # synthesis puts between a kept module's input and output ports), leaves that register as it is: the buffers are
+        # left out, and the register keeps its D net
+        inner_drivers = {}
+        inner_loads = {}
+        for cell_name, cell in module["cells"].items():
+            for pin, bits in cell["connections"].items():
+                for bit in bits:
+                    if isinstance(bit, str):
+                        continue
+                    if cell.get("port_directions", {}).get(pin) == "output":
+                        inner_drivers[bit] = cell_name
+                    else:
+                        inner_loads.setdefault(bit, []).append(cell_name)
+        feedthrough = set()
+        for port_name, port in module["ports"].items():
+            if port["direction"] != "output":
+                continue
+            for inner, outer in zip(port["bits"], inst["connections"][port_name]):
+                if outer not in rewired_bit or rewired_bit[outer][1]:
+                    continue
+                chain = []
+                source = inner
+                while source in inner_drivers:
+                    driver = inner_drivers[source]
+                    if (not module["cells"][driver]["type"].startswith("sg13g2_buf_")
+                            or inner_loads.get(source, []) != ([] if not chain else [chain[-1]])):
+                        break
+                    chain.append(driver)
+                    source = module["cells"][driver]["connections"]["A"][0]
+                if chain and source not in inner_drivers and bindings.get(source) == ("next", rewired_bit[outer][0]):
+                    feedthrough.update(chain)
+                    unchanged.add(rewired_bit[outer][0])
+
         serial = 0
         for cell_name, cell in sorted(module["cells"].items()):
+            if cell_name in feedthrough:
+                continue
             if cell["type"] == JOIN_MASTER and cell_name.endswith(JOIN_SUFFIX):
                 # the select drives one output bit of the module, whose register is rewired above
                 inner_x = cell["connections"]["X"][0]
@@ -274,7 +312,7 @@ def main():
     # change's value (A0), inverted for a register that holds the inverted value, and its scan enable from scan_en OR the
     # select, one gate for each select
     joined = {register for _, register, _, _, _, _ in joins}
-    rewires = [rewire for rewire in rewires if rewire[0] not in joined]
+    rewires = [rewire for rewire in rewires if rewire[0] not in joined | unchanged]
     scan_joins = []
     enables = {}
     for name, register, inverted, value, select, bit in joins:
@@ -351,6 +389,7 @@ def main():
         f"clock gates {sum(1 for cell in cells if cell[1].startswith('sg13g2_slgcp'))}",
         f"register inputs rewired {len(rewires)}",
         f"registers joined through their scan multiplexer {len(scan_joins)}",
+        f"registers left as they are, their new next state the old one {len(unchanged)}",
     ]
     if args.report:
         with open(args.report, "w") as report:
