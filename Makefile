@@ -508,10 +508,9 @@ $(eval $(call range_repair,6_range_eco.odb,6_range_repair.odb,range_repair,range
 $(eval $(call range_repair,6_range_repair.odb,6_range_repair2.odb,range_repair2,range_repair/drc.rpt))
 $(eval $(call range_repair,6_range_repair2.odb,6_range_repair3.odb,range_repair3,range_repair2/drc.rpt))
 
-# release 2.1 takes the third round's database. In r28 a second round that buffered as well read +0.175 ns of setup on
-# its estimate and came out at -1.229 ns once routed; in r29 the first round left -0.063 ns on two endpoints of the
-# change's own logic, which a sizing round takes up; in r30 the sizing round left -0.034 ns on a new flop, whose clock
-# pin the third round moved (-0.019 ns after it, on a release 2.0 endpoint)
+# release 2.1 takes the third round's database; a round that finds nothing open passes its input on, as the second and
+# third did in r31. The later rounds do not buffer: in r28 a second round that buffered as well read +0.175 ns of setup
+# on its estimate and came out at -1.229 ns once routed.
 range-eco: $(RANGE_FLOW)/6_range_repair3.odb
 
 # final database, stream and views of release 2.1, by the same rules as release 2.0's

@@ -288,3 +288,12 @@ parasitics, later ones on extracted parasitics.
      - 
      - 0
      - 
+   * - :doc:`r31_range_eco`
+     - d3c4a28 and a2cfe1e
+     - both releases from an empty build; release 2.0 signed off again with r23's figures; release 2.1 with the twelve feedthrough buffers left out of the join: the first repair round met every check, sign-off run: SIGNOFF PASS (30 checks); every own script passes
+     - +0.176
+     - 0
+     - +0.013
+     - 
+     - 0
+     - 

@@ -239,9 +239,10 @@ sources.VSS = [
 # the change's own bounds, derived in the run records of r26 to r28
 # cells: the 1,708 cells of the two range modules (r27's RTL, which limits each code from its register a step after the
 # rounding; 1,695 with r28's), 3 clock gate copies (36 range flops under the fanout limit of 8), and up to 171 more
-# (10% of the modules' cells) for the repairs' buffers and antenna diodes on the change's paths; r28 added 1,912, r29 1,860
-# and r30 1,864 (the scan joins trade each select for a scan-data multiplexer, add one or2 for each load, and for a
-# register that resets to one trade two inverters for one)
+# (10% of the modules' cells) for the repairs' buffers and antenna diodes on the change's paths; r28 added 1,912, r29
+# 1,860, r30 1,864 and r31 1,842 (the scan joins trade each select for a scan-data multiplexer, add one or2 for each
+# load, and for a register that resets to one trade two inverters for one; r31 lifts 1,683 cells, leaving out twelve
+# feedthrough buffers)
 [[goal]]
 figure = "cells_added"
 max = 1900

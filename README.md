@@ -21,15 +21,16 @@ routed database of r23 (func and shift; slow, typical and fast corners),
 and every own script passes on it. Release 2.0 is that database; see
 [Release 2.0](#release) for how the run was made and what it was not.
 Release 2.1, which adds the programmable equalizer code range as an ECO on
-release 2.0's routed database, is not signed off yet: its ECO routes clean
-with no release cell changed, and in r30 every check of `signoff run` and
-every own script passes on it but setup, which misses by 0.019 ns on one
-release 2.0 read-data endpoint; see [Release 2.1](#range).
+release 2.0's routed database, is **signed off** as well: in r31, built
+with release 2.0 from an empty build folder, `signoff run` ends in SIGNOFF
+PASS on it (setup +0.176 ns) and every own script passes; see
+[Release 2.1](#range).
 
 ## Targets
 
 Release 2.0, measured on run r23 (`make signoff` at 5f6786d and 59eb189,
-repeated to the last digit by r25 from a clean checkout of 4ee60e7, see
+repeated to the last digit by r25 from a clean checkout of 4ee60e7 and by
+r31 from one of d3c4a28, see
 [Release 2.0](#release)) unless a row names another run. Release 2.1's
 figures are under [Release 2.1](#range).
 
@@ -75,6 +76,12 @@ Closed:
 - Sign-off: SIGNOFF PASS on r23 (29 checks passed; frozen, rebuilt, levels,
   faults and record not applicable), and on r24, a second database from a
   fourth ECO round on r21.
+- Release 2.1 sign-off (r31): SIGNOFF PASS (30 checks passed; rebuilt,
+  levels, faults and record not applicable) and every own script passes.
+  The ECO no longer joins a register whose new next state is its old one:
+  r30 had put the change's feedthrough buffers in front of twelve release
+  2.0 read-data registers and missed setup by 0.0187 ns through one of
+  them.
 - Register port crossing (r17): the register bank runs from a clk_core copy
   of the request, so 352 endpoints are under exceptions instead of 3,956.
 - Setup and hold after the ECO's reroute (r21 to r23): the ECO had timed the
@@ -87,40 +94,23 @@ Closed:
   and the sample-input hold miss of r14 (r19 onwards).
 
 <a id="open"></a>Open and weak points (`signoff/pending` is empty):
-- Release 2.1 is not signed off (see [Release 2.1](#range) and the run
-  records r27 to r30). Setup is the one check of `signoff run` that it
-  misses: -0.0187 ns on one release 2.0 endpoint, `access_read_data[14]`
-  (r30). Well-founded attempts at setup, with their best figures:
-  r27 try 12 (-0.305 ns) and r28 (-0.505 ns; its second round -1.229 ns)
-  with the integrator limit in front of the D pins, which added 0.63 ns
-  to release 2.0's integrator update; r29 with that limit joined through
-  each integrator register's own scan multiplexer, which took the
-  integrator paths off the worst list (-0.063 ns after one round, -0.051
-  ns after a sizing round, on the change's own logic); r30 with shallow
-  input copies, a larger margin before the route, a sizing round and a
-  clock-pin move for a new flop (-0.019 ns). The cause of what is left:
-  each repair round routes again every net on the memories and ports (the
-  router cannot read back their off-grid access, DRT-1010, run r16) and
-  the nets of the cells beside each change, and release 2.0 endpoints that
-  stood at +0.19 to +0.24 ns after one round stood at -0.02 to +0.01 ns
-  after the next; the repairs may not change release cells. The last
-  endpoint's path carries a `sg13g2_buf_1` of the change
-  (`u_csr.u_range.range_cell_214`) that the kept-module synthesis put
-  between the old read data and the register, since the new registers
-  drive no bit 14; twelve such pass-through buffers stand in front of
-  release 2.0 D pins. Measured on r30's final database and extraction
-  without a route: the register's D pin on the buffer's input net reads
-  +0.123 ns there and +0.004 ns for the design (`sg13g2_buf_2` or
-  `sg13g2_buf_4` in its place read -0.021 and -0.025 ns). Not yet tried:
-  leaving a register whose new next state is its old one out of the join
-  in `eco/range_extract.py`, and keeping the memory and port nets' wires
-  in the late rounds.
-- No single `make signoff` of one commit has run both releases from a clean
-  checkout since r25 (release 2.0 alone). r30's databases came from stages
-  run at d55bc17 (ECO stage), 8c13c06 (first and second repair rounds) and
-  e4bec13 (third round, views, sign-off) in the development build; the
-  later commits do not change what the earlier stages do, as read from the
-  scripts, but that was not rerun.
+- Release 2.1's timing rests on one route: each repair round routes again
+  every net on the memories and ports (the router cannot read back their
+  off-grid access, DRT-1010, run r16) and the nets of the cells beside
+  each change, and in r30 release 2.0 endpoints moved by up to 0.25 ns
+  from one round to the next; the repairs may not change release cells.
+  In r31 the first round met every check and the later two found nothing
+  open. Keeping the memory and port nets' wires in later rounds is not
+  tried.
+- No single `make signoff` invocation has run both releases: r31 ran its
+  targets in three (`make final`, then `make range-eco` beside `make
+  signoff-release`, then `make signoff-range`) in a fresh checkout with an
+  empty build folder, release 2.0's stages at d3c4a28 and the rest at
+  a2cfe1e, which changes no input of release 2.0's stages.
+- A round that finds nothing open (`eco3`, `range_repair2`,
+  `range_repair3`) copies its input with the input's date, older than its
+  stamp, so every later `make` runs that round again (75 to 97 s each in
+  r31), to the same database.
 - `eco/range_route.tcl` (`clock_source`) and `eco/range_eco.tcl`
   (`tree_roots`) repeat the walk up a clock tree's buffers (reported by
   `duplicates`), left as run.
@@ -162,8 +152,10 @@ before the ECO (content stamps kept the earlier stages). r25 then ran
 `make signoff` once, uninterrupted, from a fresh checkout of 4ee60e7 with an
 empty build folder (8 threads, 3 h 9 min, exit 0): SIGNOFF PASS with every
 own script passing and r23's figures to the last digit
-(`runs/r25_release_clean.rst`). Release 2.0's stages are the same in later
-commits, so they rebuild it unchanged.
+(`runs/r25_release_clean.rst`). r31 built it again from a fresh checkout
+of d3c4a28 with an empty build folder (`make final`, then `make
+signoff-release` at a2cfe1e): SIGNOFF PASS, every own script passing, and
+the same figures to the last digit (`runs/r31_range_eco.rst`).
 
 The release holds what `make views` and `make power` build from the final
 database, none of it committed:
@@ -199,7 +191,11 @@ and bench change is `eco/range_rtl.patch` and `eco/range_tb.patch`, which
 stands in two modules (`loop_range` in the loop, `csr_range` in the register
 bank) that join the old logic only at register inputs: each changed
 register's release 2.0 next state goes in and its new next state comes out,
-so the change adds cells and removes none. The integrators' limit, a kit
+so the change adds cells and removes none. A register whose new next state
+is its old one keeps its D net: the twelve read-data bits that no range
+register drives (10 to 15 and 26 to 31) pass through `csr_range` on a
+feedthrough buffer that synthesis puts between the kept module's ports,
+and the ECO leaves those buffers out. The integrators' limit, a kit
 multiplexer in the RTL between the old next state and the limited value
 under an early load, joins through each integrator register's own scan
 multiplexer: the register keeps its D net, its scan enable takes `scan_en`
@@ -211,7 +207,9 @@ value, so release 2.0's path into D keeps its cells and wires. The ECO
    the result against) and with the two range modules kept whole;
 2. lifts the kept modules' cells into release 2.0's final database and binds
    each of their inputs by name to a register or clock-gate pin or a port,
-   the only names that survive flattening (`eco/range_extract.py`);
+   the only names that survive flattening, and leaves out a feedthrough
+   buffer whose register's new next state is its old one
+   (`eco/range_extract.py`);
 3. places the new cells with the global placer among the locked release
    cells, gives a new clock gate a copy for every eight registers and a
    clock buffer, hangs each new clock pin on the nearest leaf with room under
@@ -225,9 +223,10 @@ value, so release 2.0's path into D keeps its cells and wires. The ECO
    beside a new cell, and the nets on the memories and ports, then repairs
    what the change left open on extracted wires, routing again the nets of
    every cell that the repair added, resized or whose pins it swapped
-   (`eco/range_repair.tcl`), in two rounds: the first sizes and buffers,
-   the second only sizes the change's cells and moves the clock pin of a
-   new flop that still misses setup to a later leaf of the same clock.
+   (`eco/range_repair.tcl`), in up to three rounds: the first sizes and
+   buffers, the second only sizes the change's cells, and the third moves
+   the clock pin of a new flop that still misses setup to a later leaf of
+   the same clock; a round that finds nothing open passes its database on.
    A slew miss on a release cell's net gets a buffer beside its driver.
 
 `signoff/amble_dlm_range.toml` signs it off with the same locked limits, the
@@ -252,37 +251,34 @@ the limit stays off release 2.0's rounding path, registers the `RANGE`
 comparison of an update a step before the strobe, and joins the
 integrators' limit through their scan multiplexers (`runs/r29_range_eco.rst`).
 
-![final layout of release 2.1, r30](runs/range_layout.png)
+![final layout of release 2.1, r31](runs/range_layout.png)
 
-The picture is the final layout of r30 (`make runs/range_layout.png`), with
+The picture is the final layout of r31 (`make runs/range_layout.png`), with
 the cells of the range change in bright green beside the loop in the upper
 right.
 
-State (r30, `runs/r30_range_eco.rst`: the ECO stage and three repair rounds
-from d55bc17 to e4bec13, then `make -o build/flow/final.odb -o
-build/range/flow/6_range_eco.odb -o build/range/flow/6_range_repair.odb -o
-build/range/flow/6_range_repair2.odb signoff-range` at e4bec13, in a
-development build whose release 2.0 stages are r23's database, 8 threads):
-the ECO stage took 1,286 s and its three repair rounds 1,887, 1,074 and
-772 s, with no release cell moved, removed or resized. Release 2.1 is
-**not signed off**: `signoff run signoff/amble_dlm_range.toml` gives
-SIGNOFF FAIL with 29 checks passed and only `slack` failed (-0.0187 ns,
-one endpoint, `u_csr.select_entry_high[4]` to `access_read_data[14]`, a
-release 2.0 path on which the change has one `sg13g2_buf_1`); `frozen`,
-`equiv`, `gatesim`, `drc`, `lvs`, `electrical`, `clocks` and `goals` pass.
-Every own script passes: clock insertion 2.668 ns, scan flush (eight
-chains of 896 or 897 flops), the reset x-simulation, utilization 54.29% at
-the start and 61.38% final, gating share 98.7%, idle 9.7% and half rate
-59.5% of full-load standard-cell power, and the TopMetal2 rule. Its figures:
-1,695 lifted cells and 1,864 cells added in all, 7,674 nets routed again by
-the tool's count (against 74,968 for a full reroute), setup -0.0187 ns,
-hold +0.0127 ns.
+State (r31, `runs/r31_range_eco.rst`: `make final` at d3c4a28 in a fresh
+checkout with an empty build folder, then at a2cfe1e `make -o
+build/flow/final.odb range-eco` beside `make signoff-release`, then `make
+signoff-range`, 8 threads): the ECO stage took 2,063 s and its first
+repair round 1,323 s; the sizing and clock-pin rounds found nothing open
+and passed the first round's database on. No release cell was moved,
+removed or resized. Release 2.1 is **signed off**: `signoff run
+signoff/amble_dlm_range.toml` ends in SIGNOFF PASS with 30 checks passed
+(rebuilt, levels, faults and record not applicable), setup +0.176 ns (the
+change's `result_outside_q`; `access_read_data[14]` +0.387 ns) and hold
++0.0128 ns. Every own script passes: clock insertion 2.683 ns, scan flush
+(eight chains of 896 or 897 flops), the reset x-simulation, utilization
+54.29% at the start and 61.36% final, gating share 98.7%, idle 9.7% and
+half rate 59.5% of full-load standard-cell power, and the TopMetal2 rule.
+Its figures: 1,683 lifted cells and 1,842 cells added in all, 7,399 nets
+routed again by the tool's count (against 74,968 for a full reroute).
 
 Its function checks pass on the patched copy (`signoff run
 signoff/amble_dlm_range.toml --only lock,design,bench,coverage,mutants`,
 also in CI): all twelve bench runs, 97.98% of lines and 96.83% of
 branches, and 27 of 30 and 17 of 20 mutants caught, the survivors all in
-release 2.0's modules (r28, 514de9e, and again in r30's sign-off run).
+release 2.0's modules (r28, 514de9e, and again in r31's sign-off run).
 
 The release 2.0 bench case `resets` reads 0x017 as an unlisted address and
 `IRQ_EN[7]` as a reserved bit, both of which release 2.1 defines, so the
