@@ -315,9 +315,9 @@ lock,design,bench,coverage,mutants`, the same on release 2.1's patched copy
 (`signoff/amble_dlm_range.toml`, after `make range-tree`), the four-state
 reset simulation, and the flow through placement with its floorplan and
 scan checks followed by `signoff run --early` on the placed design. A fresh
-clone of c49b7d0 with an empty HOME passed it in 996 s (7 passed), with
-the sign-off run of release 2.1 beside it; run one after the
-other, the same checks took 1,276 s at 33d9e44.
+clone of dde5df8 with an empty HOME passed it in 668 s (7 passed), with
+nothing else running; run one after the other, the same checks took
+1,276 s at 33d9e44.
 
 Other targets, one for each stage: `make synth`, `make floorplan`, `make
 place`, `make cts`, `make global-route`, `make route`, `make eco` (up to
